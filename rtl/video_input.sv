@@ -70,6 +70,9 @@ module video_input (
   logic        pair;
   logic        marker_mismatch;
   logic        take_allowed;
+  logic        start_take_ok;
+  logic        start_ok;
+  logic        run_ok;
   logic        stop_take;
   logic        start_take;
   logic        take;
@@ -107,14 +110,19 @@ module video_input (
   // The registered take masks the pending level for one cycle, until the acknowledge toggle has cleared it.
   assign take_allowed = commit_pending & ~commit_take;
   assign stop_take = take_allowed & ((state == STOPPED) | ~held_enable);
-  assign start_take = take_allowed & held_enable & (state == WAIT_SOF) & pair & s_ref_tuser;
+  assign start_take_ok = take_allowed & held_enable & (state == WAIT_SOF);
+  assign start_take = start_take_ok & pair & s_ref_tuser;
   assign take = stop_take | start_take;
 
   // Pair classification
-  assign start = pair & s_ref_tuser & (state == WAIT_SOF) & ~stop_take & ~engine_stop;
-  assign run_pair = pair & (state == RUN) & ~stop_take & ~engine_stop;
+  // The terms that come from registers are formed first, so that the video pins reach the clock-gate enables
+  // through few gates: the gates' clock pins sit above their own trees and see the clock early.
+  assign start_ok = (state == WAIT_SOF) & ~stop_take & ~engine_stop;
+  assign run_ok = (state == RUN) & ~stop_take & ~engine_stop;
+  assign start = pair & s_ref_tuser & start_ok;
+  assign run_pair = pair & run_ok;
   assign accept = start | run_pair;
-  assign wait_discard = pair & ~s_ref_tuser & (state == WAIT_SOF) & ~stop_take & ~engine_stop;
+  assign wait_discard = pair & ~s_ref_tuser & start_ok;
 
   // Position against the frame size
   assign column_last = (column == pb_width - 11'd1);
@@ -232,9 +240,12 @@ module video_input (
     end
   end
 
+  // The pixel registers load every transferred pair, accepted or not. Only accepted pairs are marked valid to the
+  // transfer function, which reads the pixels only then, and the enable reaches the video pins through one gate.
+  // A routed trial with accept as the enable missed the gating check by 0.18 ns at the slow corner.
   clock_gate u_pixel_gate (
     .clk     (clk),
-    .en      (accept),
+    .en      (pair),
     .test_en (scan_en),
     .gclk    (pixel_clk)
   );
