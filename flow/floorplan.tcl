@@ -126,14 +126,14 @@ foreach name {u_acc_i u_acc_c} {
     set south_x [expr {$south_x + $line_width + $macro_gap}]
 }
 
-# Place u_hist_s3 on the east edge below the north row
-# MXR90 turns its port-0 pins (south edge) to face west and its control pins (west edge) to face south. Its met4
-# supply pins then run east to west, VSS centred 2.23 um and VDD 5.63 um above its south edge, so it is lowered
-# until a pair of met5 straps of the power grid (offset to their centre) lies on them.
-set strap_low [expr {$::env(MET5_OFFSET) - 2.23}]
-set s3_top [expr {$north_y - $macro_gap}]
-set s3_y [expr {$strap_low + $::env(MET5_PITCH) * floor(($s3_top - $line_width - $strap_low) / $::env(MET5_PITCH))}]
-place_macro [macro u_hist_s3] [expr {$core_width - $edge - $line_height}] $s3_y MXR90
+# Place u_hist_s3 on the east edge, midway between the south and north rows, unturned with port-0 pins facing south
+# A turn by 90 degrees runs its met4 pins across the met4 direction: a routed trial of the MXR90 placement left 318
+# met4 spacing markers along those pin edges. Unturned, its supply pins run north to south like those of the other
+# macros and meet the met5 straps across them.
+set s3_low [expr {$edge + $line_height + $macro_gap}]
+set s3_high [expr {$north_y - $macro_gap - $line_height}]
+set s3_y [expr {[routable_top [expr {($s3_low + $s3_high) / 2 + $line_height}]] - $line_height}]
+place_macro [macro u_hist_s3] [expr {$core_width - $edge - $line_width}] $s3_y R0
 
 # Cut rows under the macros and their halos, then insert taps
 tapcell -distance 14 -tapcell_master sky130_fd_sc_hd__tapvpwrvgnd_1 \

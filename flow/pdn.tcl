@@ -9,8 +9,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Build the core grid with met1 rails and met4 and met5 straps
 # Only met5 carries block pins, because signals may use met1 to met4. The met5 straps come in pairs, VSS then VDD
-# 3.4 um above it, because the floorplan sets u_hist_s3 so that one pair lies on the supply pins along its south
-# edge. Turned a quarter, that macro has its met4 supply pins running east to west, parallel to the straps.
+# 3.4 um above it, and cross the met4 supply pins of every macro, which all run north to south.
 define_pdn_grid -name core -voltage_domains CORE -pins met5
 add_pdn_ring -grid core -layers {met4 met5} -widths {3.2 3.2} -spacings {1.6 1.6} -core_offsets {2.0 2.0}
 add_pdn_stripe -grid core -layer met1 -width 0.48 -followpins

@@ -106,7 +106,7 @@ result [expr {$intruders == 0}] "no cell within a halo ($intruders found)"
 array set expected {
     u_curve_r {R0 south} u_curve_g {R0 south} u_curve_b {R0 south}
     u_hist_s1_a {R0 south} u_hist_s1_b {R0 south} u_hist_s2_a {R0 south} u_hist_s2_b {R0 south}
-    u_acc_i {MX north} u_acc_c {MX north} u_hist_s3 {MXR90 west}
+    u_acc_i {MX north} u_acc_c {MX north} u_hist_s3 {R0 south}
 }
 foreach inst $macros {
     regexp {/(u_[a-z0-9_]+)/u_macro$} [$inst getName] -> name
@@ -264,28 +264,27 @@ for {set index 0} {$index < 8} {incr index} {
         incr length
     }
     set ends_at_port 0
-    set probe $net
-    for {set depth 0} {$depth < 8 && !$ends_at_port} {incr depth} {
-        foreach bterm [$probe getBTerms] {
-            if {[$bterm getName] eq "scan_out\[$index\]"} {
-                set ends_at_port 1
+    set probes [list $net]
+    for {set depth 0} {$depth < 8 && !$ends_at_port && [llength $probes]} {incr depth} {
+        set next {}
+        foreach probe $probes {
+            foreach bterm [$probe getBTerms] {
+                if {[$bterm getName] eq "scan_out\[$index\]"} {
+                    set ends_at_port 1
+                }
+            }
+            foreach iterm [$probe getITerms] {
+                if {![$iterm isOutputSignal] && [regexp {__(buf|clkbuf)} [[[$iterm getInst] getMaster] getName]]} {
+                    lappend next [[[$iterm getInst] findITerm X] getNet]
+                }
             }
         }
-        set next ""
-        foreach iterm [$probe getITerms] {
-            if {![$iterm isOutputSignal] && [regexp {__(buf|clkbuf)} [[[$iterm getInst] getMaster] getName]]} {
-                set next [[[$iterm getInst] findITerm X] getNet]
-            }
-        }
-        if {$next eq ""} {
-            break
-        }
-        set probe $next
+        set probes $next
     }
     set clocks [lsort -unique $clocks]
     set ends_on_stage1 [expr {$last ne "" && [string match */stage1* [$last getName]]}]
     result [expr {$ends_at_port && [llength $clocks] == 1 && !$ends_on_stage1}] \
-        "chain $index: $length flip-flops on $clocks, ends at scan_out\[$index\]"
+        "chain $index: $length flip-flops on $clocks, [expr {$ends_at_port ? "ends" : "does not end"}] at scan_out\[$index\]"
     if {[llength $clocks] == 1} {
         dict incr chain_counts $clocks
     }
