@@ -423,8 +423,10 @@ edges.
      - ``u_acc_i``, ``u_acc_c`` mirrored so that port 0 faces north, against the south and east core edges
      - 2 x 683.1 um and one 60 um gap take 1,426 um, from x = 1,725 um
    * - East edge
-     - ``u_hist_s3`` turned so that its port-0 edge faces west, against the east edge 60 um below the north row
-     - 683.1 um tall, from y = 930 to 1,613 um, above the south row and its halo
+     - ``u_hist_s3`` unrotated (port 0 faces south), against the east edge, midway between the south and north
+       rows
+     - 416.5 um tall, with about 430 um to each row. A quarter turn would run its met4 pins across the met4
+       direction, which left 318 spacing errors in a routed trial
 
 The 309 um at the west end of the north row hold the 96 north pins at 2.5 um pitch and the register block. That
 gap shrinks by 5.2 um for each 0.01 mm2 of cell area below the plan and grows as much above it. The filter bank fills the centre and east between the rows, the pooling unit sits on the east edge

@@ -13,6 +13,7 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 # Give each tied input its own tie cell, and repair slew, capacitance and fanout
 repair_tie_fanout sky130_fd_sc_hd__conb_1/LO
 repair_tie_fanout sky130_fd_sc_hd__conb_1/HI
+estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
 
 # Legalize, then repair setup at the slow corner and hold at the fast corner

@@ -40,13 +40,13 @@ foreach clock {core_clk ctrl_clk} {
     puts "Scan: [llength $flops($clock)] flip-flops on $clock"
 }
 
-# Order a group of flip-flops in a serpentine of 40 um bands from north to south
-proc serpentine {group} {
+# Order a group of flip-flops in a serpentine of 40 um bands, north to south or south to north
+proc serpentine {group direction} {
     set band [expr {40 * $::dbu}]
     set keyed {}
     foreach flop $group {
         lassign $flop inst x y
-        set row [expr {-int(floor(double($y) / $band))}]
+        set row [expr {$direction * int(floor(double($y) / $band))}]
         lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $flop]
     }
     set ordered {}
@@ -56,6 +56,15 @@ proc serpentine {group} {
     return $ordered
 }
 
+# Order a strip down its west half and up its east half
+# Both ends of the chain then lie at the north of the core, near the scan ports in the northwest corner, so the
+# long wires to the ports run along the logic below the north macro row, where spare cells are.
+proc strip_order {group} {
+    set group [lsort -integer -index 1 $group]
+    set half [expr {[llength $group] / 2}]
+    return [concat [serpentine [lrange $group 0 [expr {$half - 1}]] -1] [serpentine [lrange $group $half end] 1]]
+}
+
 # Cut the core flip-flops into vertical strips of equal count, one chain each
 set chains {}
 set core_flops [lsort -integer -index 1 $flops(core_clk)]
@@ -63,9 +72,9 @@ set count [llength $core_flops]
 for {set chain 0} {$chain < $::env(CORE_CHAINS)} {incr chain} {
     set first [expr {$chain * $count / $::env(CORE_CHAINS)}]
     set last [expr {($chain + 1) * $count / $::env(CORE_CHAINS) - 1}]
-    lappend chains [serpentine [lrange $core_flops $first $last]]
+    lappend chains [strip_order [lrange $core_flops $first $last]]
 }
-lappend chains [serpentine $flops(ctrl_clk)]
+lappend chains [strip_order $flops(ctrl_clk)]
 
 # Find the driver of a net
 proc driver {net} {

@@ -5,7 +5,7 @@ export DESIGN = pde
 export TOP = pde_top
 export RESULTS = build/$(DESIGN)
 export KIT_COPY = build/kit
-export THREADS = 4
+export THREADS = 8
 
 # Kit
 export PLATFORM_DIR = $(FLOW_HOME)/platforms/sky130hd

@@ -45,7 +45,7 @@ proc in_soft {x y} {
     return 0
 }
 
-# Find the nearest free run of sites for a cell, in rows within 30 um of the target, or else anywhere
+# Find the nearest free run of sites for a cell, in rows within 30 um of the target, else 150 um, else anywhere
 proc find_spot {x y width {limit 30000}} {
     global rows site_width taken
     set x [expr {int($x)}]
@@ -86,6 +86,9 @@ proc find_spot {x y width {limit 30000}} {
                 break
             }
         }
+    }
+    if {$best eq "" && $limit < 150000} {
+        return [find_spot $x $y $width 150000]
     }
     if {$best eq "" && $limit < 1e9} {
         return [find_spot $x $y $width 1e12]
@@ -135,6 +138,39 @@ proc add_spare {name master x y tie} {
     return $inst
 }
 
+# Keep the spare cells binned by the reach, by one cell of each cluster, so each distance test looks at the
+# neighbouring bins only
+set reach [expr {$::env(SPARE_REACH) * $dbu}]
+array set spare_bins {}
+proc note_spare {inst} {
+    global spare_bins reach
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    lappend spare_bins([expr {int(floor(double($x) / $reach))}],[expr {int(floor(double($y) / $reach))}]) [list $x $y]
+}
+proc nearest {x y} {
+    global spare_bins reach
+    set i [expr {int(floor(double($x) / $reach))}]
+    set j [expr {int(floor(double($y) / $reach))}]
+    set best 1e18
+    foreach di {-1 0 1} {
+        foreach dj {-1 0 1} {
+            set key [expr {$i + $di}],[expr {$j + $dj}]
+            if {![info exists spare_bins($key)]} {
+                continue
+            }
+            foreach point $spare_bins($key) {
+                set d [expr {hypot([lindex $point 0] - $x, [lindex $point 1] - $y)}]
+                if {$d < $best} {
+                    set best $d
+                }
+            }
+        }
+    }
+    return $best
+}
+
 # Build a cluster: a tie cell, one gate of each kind, a diode and a scan flip-flop on the core clock
 # The flip-flop stays free of dont_touch and movable, because the clock tree builder refuses a dont_touch sink
 # and repair buffers the chain and scan enable nets through it, and may size it.
@@ -154,6 +190,7 @@ proc add_cluster {x y} {
     $diode setDoNotTouch 1
     set flop [add_spare spare_${index}_flop $flop_master $x $y ""]
     $flop setPlacementStatus PLACED
+    note_spare $flop
     [$flop findITerm D] connect $tie_net
     [$flop findITerm CLK] connect $clock_net
     [$flop findITerm SCE] connect $scan_enable
@@ -240,12 +277,14 @@ foreach gate {xor2_1 and2_1 or2_1} {
         $inst setDoNotTouch 1
     }
 }
+note_spare $group_tie
 $group_net setDoNotTouch 1
 puts [format "Spare group beside the quantizer at (%.1f, %.1f)" [expr {$qx / $dbu}] [expr {$qy / $dbu}]]
 
-# Spread clusters on a grid over the placed logic
-# Every grid cell that holds logic gets a cluster, which puts clusters over every logic region and along the
-# halos and channel edges, where rows end.
+# Line every macro halo with clusters
+# Repair puts repeaters beside the SRAM pins, just outside the halos, where a grid over the placed logic may have
+# no cluster near enough. Points half a pitch apart, outside every keep-out, get a cluster unless one lies
+# within 80% of the reach.
 set core [$block getCoreArea]
 set free_area [expr {double([$core dx]) * [$core dy]}]
 foreach inst [$block getInsts] {
@@ -254,9 +293,58 @@ foreach inst [$block getInsts] {
         set free_area [expr {$free_area - double([$box getDX]) * [$box getDY]}]
     }
 }
-set reach [expr {$::env(SPARE_REACH) * $dbu}]
-proc occupied_points {pitch} {
-    global core
+set pitch [expr {int(sqrt($free_area / $wanted))}]
+set keepouts {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        set halo [expr {$::env(MACRO_HALO) * $dbu}]
+        lappend keepouts [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+    }
+}
+proc in_keepout {x y} {
+    foreach box $::keepouts {
+        lassign $box x0 y0 x1 y1
+        if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+            return 1
+        }
+    }
+    return 0
+}
+set outside [expr {($::env(MACRO_HALO) + 5) * $dbu}]
+set lined 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - $outside}]
+    set y0 [expr {[$box yMin] - $outside}]
+    set x1 [expr {[$box xMax] + $outside}]
+    set y1 [expr {[$box yMax] + $outside}]
+    foreach edge [list [list $x0 $y0 $x1 $y0] [list $x0 $y1 $x1 $y1] [list $x0 $y0 $x0 $y1] [list $x1 $y0 $x1 $y1]] {
+        lassign $edge ax ay bx by
+        set steps [expr {int(ceil(hypot($bx - $ax, $by - $ay) / ($pitch / 2.0)))}]
+        for {set k 0} {$k <= $steps} {incr k} {
+            set x [expr {$ax + ($bx - $ax) * $k / double($steps)}]
+            set y [expr {$ay + ($by - $ay) * $k / double($steps)}]
+            if {$x < [$core xMin] || $x > [$core xMax] || $y < [$core yMin] || $y > [$core yMax] || [in_keepout $x $y]} {
+                continue
+            }
+            if {[nearest $x $y] > 0.8 * $reach} {
+                add_cluster $x $y
+                incr lined
+            }
+        }
+    }
+}
+puts "Spare cells: $lined clusters along the halos"
+
+# Spread the other clusters on a grid over the placed logic
+# Every grid cell that holds logic and no cluster yet gets one at the centre of its logic. The pitch shrinks
+# until the clusters reach the wanted count.
+proc grid_points {pitch} {
+    global core reach
     array set sums {}
     foreach point $::logic {
         lassign $point x y
@@ -271,69 +359,29 @@ proc occupied_points {pitch} {
     set points {}
     foreach key [lsort [array names sums]] {
         lassign $sums($key) sum_x sum_y count
-        lappend points [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+        set x [expr {$sum_x / $count}]
+        set y [expr {$sum_y / $count}]
+        if {[nearest $x $y] > $pitch / 2} {
+            lappend points [list $x $y]
+        }
     }
     return $points
 }
-
-# Shrink the pitch until the grid cells holding logic reach the wanted count, then put a cluster at the centre
-# of the logic in each
-set pitch [expr {int(sqrt($free_area / $wanted))}]
-while {[llength [set points [occupied_points $pitch]]] < $wanted} {
+while {[llength [set points [grid_points $pitch]]] < $wanted - $spare_count} {
     set pitch [expr {int($pitch * 0.97)}]
 }
-set clusters {}
 foreach point $points {
-    lassign $point x y
-    add_cluster $x $y
-    lappend clusters $point
+    add_cluster {*}$point
 }
-puts "Spare cells: [llength $clusters] clusters on a [format %.1f [expr {double($pitch) / $dbu}]] um grid"
+puts "Spare cells: [llength $points] clusters on a [format %.1f [expr {double($pitch) / $dbu}]] um grid"
 
-# Add clusters where logic is still farther than the reach from every spare cell
-# Clusters are binned by the reach, by their flip-flops, so each test looks at the neighbouring bins only.
-proc nearest {x y} {
-    global spare_bins reach
-    set i [expr {int(floor(double($x) / $reach))}]
-    set j [expr {int(floor(double($y) / $reach))}]
-    set best 1e18
-    foreach di {-1 0 1} {
-        foreach dj {-1 0 1} {
-            set key [expr {$i + $di}],[expr {$j + $dj}]
-            if {![info exists spare_bins($key)]} {
-                continue
-            }
-            foreach point $spare_bins($key) {
-                set d [expr {hypot([lindex $point 0] - $x, [lindex $point 1] - $y)}]
-                if {$d < $best} {
-                    set best $d
-                }
-            }
-        }
-    }
-    return $best
-}
-proc bin_spares {} {
-    global block spare_bins reach
-    array unset spare_bins
-    foreach inst [$block getInsts] {
-        if {[string match spare_*_flop [$inst getName]] || [string match spare_quantizer_xor_0 [$inst getName]]} {
-            set box [$inst getBBox]
-            set x [expr {([$box xMin] + [$box xMax]) / 2}]
-            set y [expr {([$box yMin] + [$box yMax]) / 2}]
-            lappend spare_bins([expr {int(floor(double($x) / $reach))}],[expr {int(floor(double($y) / $reach))}]) [list $x $y]
-        }
-    }
-}
-set margin [expr {0.9 * $reach}]
+# Add clusters where logic is still farther than 90% of the reach from every spare cell
 set added 0
-bin_spares
 foreach point $logic {
     lassign $point x y
-    if {[nearest $x $y] > $margin} {
+    if {[nearest $x $y] > 0.9 * $reach} {
         add_cluster $x $y
         incr added
-        bin_spares
     }
 }
 puts "Spare cells: $added clusters added for reach"

@@ -110,6 +110,7 @@ foreach cell $logic {
     }
     if {$nearest > $reach} {
         incr far
+        puts [format "     %s at (%.0f, %.0f)" $name [expr {$x / $dbu}] [expr {$y / $dbu}]]
     }
 }
 result [expr {$far == 0}] [format "%d logic cells, farthest %.1f um from a spare cell (%s), %d beyond 100 um" \
