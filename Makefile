@@ -10,7 +10,7 @@ SRAM_VIEWS = $(foreach macro,$(SRAM_MACROS),$(KIT_COPY)/$(macro).lib $(KIT_COPY)
 COMMON = flow/common.tcl constraints/func.sdc
 KIT_VARS = $(TECH_LEF) $(CELL_LEF) $(LIB_SLOW) $(LIB_FAST) $(SRAM_MACROS) $(DONT_USE) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER)
 
-.PHONY: synth floorplan place ci-flow cts route finish views signoff clean-flow FORCE
+.PHONY: synth floorplan place ci-flow cts route finish views clean-flow FORCE
 
 synth: $(RESULTS)/1_synth.v
 floorplan: $(RESULTS)/2_floorplan.odb
@@ -100,13 +100,10 @@ ci-flow: $(RESULTS)/3_3_scan.odb
 	set -o pipefail; $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
 	set -o pipefail; $(OPENROAD) scripts/check_spares.tcl 2>&1 | tee $(LOGS)/check_spares.log
 
-# Whole sign-off is not wired yet
-signoff:
-	@echo "[$@] the whole sign-off run is not wired into make yet"
-	@exit 1
-
 clean-flow:
 	rm -rf $(RESULTS) $(KIT_COPY)
 
 include flow/back_end.mk
+include flow/signoff.mk
+include flow/own_checks.mk
 include flow/ci.mk
