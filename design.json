@@ -63,7 +63,8 @@
       "+test=reset_ctrl",
       "+test=reset_both +verilator+rand+reset+2 +verilator+seed+7",
       "+test=edges",
-      "+test=abandon"
+      "+test=abandon",
+      "+test=stops"
     ],
     "seconds": 20,
     "timescale": "1ns/1ps"

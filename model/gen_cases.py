@@ -314,6 +314,20 @@ def abandon_case(segments):
     return case
 
 
+def stops_case(segments):
+    case = Case("stops", segments)
+    gains = (0x18, 0x28, 0x38)
+
+    # Stop 64x80 frames around the pairs that complete tile (0, 0) at S2 (67 * 64 + 63) and S3 (71 * 64 + 63)
+    seed = 80
+    for last_pair in (67 * 64 + 63, 71 * 64 + 63):
+        for offset in (0, 1, 2, -1, 0, 1, 0, -1):
+            case.cut(64, 80, gains, seed, last_pair + 1 + offset, (64, 80, gains))
+            seed += 1
+    case.frame(64, 80, gains, seed)
+    return case
+
+
 def insert(beats, position, extra):
     return np.concatenate([beats[:position], extra, beats[position:]])
 
@@ -366,7 +380,7 @@ def errors_case(segments):
 
 CASES = {"workload": workload_case, "params": params_case, "small": small_case, "partial": partial_case,
          "errors": errors_case, "edges": edges_case, "abandon": abandon_case,
-         "clamp": clamp_case}
+         "stops": stops_case, "clamp": clamp_case}
 
 
 def main():

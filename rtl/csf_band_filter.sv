@@ -9,9 +9,6 @@ module csf_band_filter #(
   input  logic                      clk,
   input  logic                      rst_n,
   input  logic                      scan_en,
-  input  logic                      flush,
-  input  logic                      flush_epoch,
-  input  logic                      sample_epoch,
   input  logic                      sample_valid,
   input  logic [PLANES*WIDTH-1:0]   sample_top,
   input  logic [PLANES*WIDTH-1:0]   sample_middle,
@@ -35,28 +32,17 @@ module csf_band_filter #(
   localparam int MAGNITUDE_BITS = WIDTH + 5;
   localparam int PRODUCT_BITS = MAGNITUDE_BITS + 8;
 
-  // Work of an abandoned frame is dropped, while the tail of the frame before it carries on
-  function automatic logic dropped(input logic entry_epoch);
-    return flush & (entry_epoch == flush_epoch);
-  endfunction
-
   // Schedule the padding column two cycles after the last sample of a line
   logic pad_wait;
   logic pad_event;
-  logic pad_wait_epoch;
-  logic pad_epoch;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pad_wait <= 1'b0;
       pad_event <= 1'b0;
-      pad_wait_epoch <= 1'b0;
-      pad_epoch <= 1'b0;
     end else begin
-      pad_wait <= sample_valid & sample_line_last & ~dropped(sample_epoch);
-      pad_event <= pad_wait & ~dropped(pad_wait_epoch);
-      pad_wait_epoch <= sample_epoch;
-      pad_epoch <= pad_wait_epoch;
+      pad_wait <= sample_valid & sample_line_last;
+      pad_event <= pad_wait;
     end
   end
 
@@ -131,8 +117,6 @@ module csf_band_filter #(
   // Emit the upper row, then on the last row the lower row a cycle later
   logic window_fresh;
   logic lower_pending;
-  logic window_epoch;
-  wire  load_epoch = pad_event ? pad_epoch : sample_epoch;
   wire  window_output = window_pad | ~window_column_first;
   wire  upper_now = window_fresh & window_output & ~window_row_first;
   wire  filter_start = upper_now | lower_pending;
@@ -141,13 +125,9 @@ module csf_band_filter #(
     if (!rst_n) begin
       window_fresh <= 1'b0;
       lower_pending <= 1'b0;
-      window_epoch <= 1'b0;
     end else begin
-      window_fresh <= window_load & ~dropped(load_epoch);
-      lower_pending <= window_fresh & window_output & window_row_last & ~dropped(window_epoch);
-      if (window_load) begin
-        window_epoch <= load_epoch;
-      end
+      window_fresh <= window_load;
+      lower_pending <= window_fresh & window_output & window_row_last;
     end
   end
 
@@ -292,12 +272,7 @@ module csf_band_filter #(
     band_frame <= scale_frame;
   end
 
-  // Advance the valid bits with the epoch of their samples
-  logic sum_epoch;
-  logic filter_epoch;
-  logic magnitude_epoch;
-  logic product_epoch;
-
+  // Advance the valid bits
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sum_valid <= 1'b0;
@@ -305,20 +280,12 @@ module csf_band_filter #(
       magnitude_valid <= 1'b0;
       product_valid <= 1'b0;
       band_valid <= 1'b0;
-      sum_epoch <= 1'b0;
-      filter_epoch <= 1'b0;
-      magnitude_epoch <= 1'b0;
-      product_epoch <= 1'b0;
     end else begin
-      sum_valid <= filter_start & ~dropped(window_epoch);
-      filter_valid <= sum_valid & ~dropped(sum_epoch);
-      magnitude_valid <= filter_valid & ~dropped(filter_epoch);
-      product_valid <= magnitude_valid & ~dropped(magnitude_epoch);
-      band_valid <= product_valid & ~dropped(product_epoch);
-      sum_epoch <= window_epoch;
-      filter_epoch <= sum_epoch;
-      magnitude_epoch <= filter_epoch;
-      product_epoch <= magnitude_epoch;
+      sum_valid <= filter_start;
+      filter_valid <= sum_valid;
+      magnitude_valid <= filter_valid;
+      product_valid <= magnitude_valid;
+      band_valid <= product_valid;
     end
   end
 

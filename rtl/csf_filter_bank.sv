@@ -33,7 +33,6 @@ module csf_filter_bank (
 );
 
   typedef struct packed {
-    logic        epoch;
     logic        line_last;
     logic [3:1]  row_last;
     logic [11:0] y;
@@ -110,27 +109,22 @@ module csf_filter_bank (
 
   // Count pixel positions, restarting at every start of frame
   logic        frame_open;
-  logic        epoch;
   logic [10:0] count_x;
   logic [11:0] count_y;
   wire         frame_start = in_valid & in_sof;
   wire         pixel_accept = in_valid & (in_sof | frame_open);
-  wire         abandon = frame_start & frame_open;
   wire  [10:0] pixel_x = frame_start ? '0 : count_x;
   wire  [11:0] pixel_y = frame_start ? '0 : count_y;
   wire         x_last = pixel_x == set_last_x;
   wire         y_last = pixel_y == set_last_y;
-  wire         pixel_epoch = epoch ^ (frame_start & ~frame_open);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_open <= 1'b0;
-      epoch <= 1'b0;
       count_x <= '0;
       count_y <= '0;
     end else if (pixel_accept) begin
       frame_open <= ~(x_last & y_last);
-      epoch <= pixel_epoch;
       count_x <= x_last ? '0 : pixel_x + 1'b1;
       count_y <= x_last ? pixel_y + 1'b1 : pixel_y;
     end
@@ -145,13 +139,15 @@ module csf_filter_bank (
   logic signed [15:0]  pixel_ct;
   logic signed [15:0]  pixel_cp;
 
+  // Keep a stopped frame's pixels to the end of the bank, because a tile that they complete still sends its
+  // record when the next frame follows at once.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage_valid <= '0;
     end else begin
       stage_valid[2] <= pixel_accept;
       for (int stage = 3; stage <= LAST_STAGE; stage++) begin
-        stage_valid[stage] <= stage_valid[stage-1] & ~(abandon & position[stage-1].epoch == epoch);
+        stage_valid[stage] <= stage_valid[stage-1];
       end
     end
   end
@@ -166,7 +162,6 @@ module csf_filter_bank (
   always_ff @(posedge first_clock) begin
     first_position.x <= pixel_x;
     first_position.y <= pixel_y;
-    first_position.epoch <= pixel_epoch;
     first_position.line_last <= x_last;
     for (int scale = 1; scale <= 3; scale++) begin
       first_position.row_last[scale] <= (pixel_y >> scale) == (set_last_y >> scale);
@@ -398,9 +393,6 @@ module csf_filter_bank (
     .clk              (clk),
     .rst_n            (rst_n),
     .scan_en          (scan_en),
-    .flush            (abandon),
-    .flush_epoch      (epoch),
-    .sample_epoch     (position[9].epoch),
     .sample_valid     (valid9 & y9[0] & x9[0]),
     .sample_top       (s1_top),
     .sample_middle    (s1_middle),
@@ -479,9 +471,6 @@ module csf_filter_bank (
     .clk              (clk),
     .rst_n            (rst_n),
     .scan_en          (scan_en),
-    .flush            (abandon),
-    .flush_epoch      (epoch),
-    .sample_epoch     (position[13].epoch),
     .sample_valid     (valid13 & y13[1:0] == 2'd3 & x13[1:0] == 2'd3),
     .sample_top       ({s2_top_i, 12'(s2_top_t), 12'(s2_top_p)}),
     .sample_middle    ({s2_middle_i, 12'(s2_middle_t), 12'(s2_middle_p)}),
@@ -548,9 +537,6 @@ module csf_filter_bank (
     .clk              (clk),
     .rst_n            (rst_n),
     .scan_en          (scan_en),
-    .flush            (abandon),
-    .flush_epoch      (epoch),
-    .sample_epoch     (position[17].epoch),
     .sample_valid     (valid17 & y17[2:0] == 3'd7 & x17[2:0] == 3'd7),
     .sample_top       ({s3_top_data[31:20], 12'(signed'(s3_top_data[19:10])), 12'(signed'(s3_top_data[9:0]))}),
     .sample_middle    ({s3_middle_data[31:20], 12'(signed'(s3_middle_data[19:10])), 12'(signed'(s3_middle_data[9:0]))}),

@@ -67,6 +67,7 @@
       "reset_both": run_reset_both();
       "edges":      run_edges();
       "abandon":    run_abandon();
+      "stops":      run_stops();
       default:      fail($sformatf("no run named '%s'", test_name));
     endcase
   endtask
@@ -157,6 +158,53 @@
     report_outputs("abandon");
     check_counters("abandon", 0, 32'h0);
     reg_check(ADDR_CTRL_STATUS, 32'h0, 32'h701, "abandon: CTRL_STATUS after the stop took the pending commit");
+  endtask
+
+  // Stop frames around the pairs that complete an S2 or an S3 tile, and start the next frame 0 to 40 cycles later
+  task automatic run_stops();
+    // Release delays for the eight stops at each scale, in core_clk cycles
+    int gaps [8] = '{0, 2, 4, 0, 8, 12, 24, 40};
+    int trials;
+    int gap;
+    longint cut_edge;
+    longint stop_edge;
+    bring_up(4.0e6);
+    load_pq_curves();
+    plan_case("stops", BAND_EXACT, 1'b0);
+    latency_on = 1'b1;
+    trials = play_first_line.size() - 1;
+    source_pause = play_first_line[1];
+    play_start("stops");
+    for (int trial = 0; trial < trials; trial++) begin
+      while (frames_started <= trial)
+        @(posedge core_clk);
+
+      // Leave the same set pending, so the stop takes it at once and the next pair with tuser starts a frame
+      reg_write(ADDR_COMMIT, 32'h1);
+      while (source_line < play_first_line[trial + 1])
+        @(posedge core_clk);
+
+      // Stop with the next frame held back, then release it gap cycles after the stop must have been performed
+      gap = gaps[trial % 8];
+      cut_edge = last_pair_edge;
+      fork
+        reg_write(ADDR_ENGINE, 32'h100);
+        begin
+          wait (reg_req === 1'b1);
+          ctrl_cycles(2);
+          core_cycles(6);
+          stop_edge = core_edge;
+          core_cycles(gap);
+          source_pause = trial + 2 < play_first_line.size() ? play_first_line[trial + 2] : -1;
+        end
+      join
+      progress($sformatf("frame %0d stopped after %0d pairs, at most %0d edges after its last pair; next frame offered %0d edges later",
+                         trial, play_first_line[trial + 1] - play_first_line[trial], stop_edge - cut_edge, gap));
+    end
+    wait_drained(20000, "stops");
+    report_outputs("stops");
+    check_counters("stops", 0, 32'h0);
+    reg_check(ADDR_CTRL_STATUS, 32'h0, 32'h701, "stops: CTRL_STATUS after the last stop took the pending commit");
   endtask
 
   // Commit handshake: taken at once when stopped, refused when busy, every phase around start of frame
