@@ -383,7 +383,7 @@ no effect.
      - RW
      - 0
      - [1:0] state (0 stopped, 1 waiting for start of frame, 2 running a frame), [2] running (stopped state
-       left or pixels still in the pipeline), [15:4] current line ``y`` (all read-only); write 1 to [8] to stop
+       left or pixels still in the transfer function, whose curve reads a curve access must not meet), [15:4] current line ``y`` (all read-only); write 1 to [8] to stop
        the engine at once (reads 0)
 
 CTRL_STATUS.core_in_reset reads 1 while the control domain sees the core domain in reset, and after a control
@@ -485,8 +485,8 @@ Each reset alone
      - Kept, and what the other domain sees
    * - ``core_rst_n``
      - Engine STOPPED, current set to 1920 by 1080 and gains 0x10, next frame number 0, pipeline and queue
-       emptied, STATUS, IRQ_ENABLE, FRAME_COUNT and the error counts 0. ``tready``, ``m_ovl_tvalid`` and
-       ``m_tile_tvalid`` go low at once, so a record being sent ends without its last word
+       emptied, STATUS, IRQ_ENABLE, FRAME_COUNT and the error counts 0. ``tready``, ``m_ovl_tvalid``,
+       ``m_tile_tvalid`` and ``m_tile_tlast`` go low at once, so a record being sent ends without its last word
      - Curve contents, the control registers and the held set are kept. core_in_reset reads 1. Core-domain
        accesses and a pending commit wait and are performed after the core leaves reset. The engine must be
        committed again to run

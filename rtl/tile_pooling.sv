@@ -344,7 +344,14 @@ module tile_pooling (
 
   always_ff @(posedge out_clk) begin
     out_data <= word_data;
-    out_last <= word_last;
+  end
+
+  // The marker has a reset, so that the port is defined before the first word
+  always_ff @(posedge out_clk or negedge rst_n) begin
+    if (!rst_n)
+      out_last <= 1'b0;
+    else
+      out_last <= word_last;
   end
 
   assign m_tile_tdata = {2'b00, out_data};
