@@ -29,23 +29,9 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Soft blockages keep spare cells out of the channel strips, like logic
-set soft {}
-foreach blockage [$block getBlockages] {
-    if {[$blockage isSoft]} {
-        lappend soft [$blockage getBBox]
-    }
-}
-proc in_soft {x y} {
-    foreach box $::soft {
-        if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
-            return 1
-        }
-    }
-    return 0
-}
-
 # Find the nearest free run of sites for a cell, in rows within 30 um of the target, else 150 um, else anywhere
+# The channel strips between the curve macros are open to spare cells, because repair puts repeaters there on the
+# wires through the channels, 141 um from the nearest spare cell in a placement run.
 proc find_spot {x y width {limit 30000}} {
     global rows site_width taken
     set x [expr {int($x)}]
@@ -72,7 +58,7 @@ proc find_spot {x y width {limit 30000}} {
                         break
                     }
                 }
-                if {!$free || [in_soft $candidate $row_y]} {
+                if {!$free} {
                     continue
                 }
                 set cost [expr {$dy + abs($candidate - $x)}]
