@@ -2,13 +2,20 @@
 
 # Clock tree
 export CTS_TAP_PITCH = 400
-export CTS_SPINE_SEGMENT = 1200
+export CTS_SPINE_SEGMENT = 800
+export CTS_GATE_SQUARE = 200
 export CTS_CLUSTER_SIZE = 30
 export CTS_CLUSTER_DIAMETER = 100
 export CTS_BALANCE_TOLERANCE = 0.15
 
 # Routing
 export ROUTE_ADJUSTMENTS = met1 0.45 met2 0.35 met3 0.15 met4 0.1
+export ROUTE_END_ITERATION = 20
+export ROUTE_HOLD_MARGIN = 0.2
+
+# Repair after routing
+export ECO_SETUP_MARGIN = 0.02
+export ECO_HOLD_MARGIN = 0.03
 
 # Extraction rules by corner
 export RCX_RULES_MAX = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
@@ -24,47 +31,60 @@ export CLOCK_CHECK_STAGE
 VIEW_CORNERS = ss tt ff
 VIEWS = $(RESULTS)/views
 
-.PHONY: grt clock-check
+.PHONY: grt eco clock-check
 
 cts: $(RESULTS)/4_cts.odb
 grt: $(RESULTS)/5_1_grt.odb
 route: $(RESULTS)/5_route.odb
+eco: $(RESULTS)/5_eco.odb
 finish: $(RESULTS)/6_final.gds $(RESULTS)/6_final.v $(RESULTS)/6_final.def
 views: $(VIEWS)/$(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib $(VIEWS)/$(DESIGN)_$(corner).spef) \
 	$(VIEWS)/$(DESIGN).sdc
 
 # KLayout technology for streaming
 # The copy names its LEFs by absolute path, because a relative path counts from the DEF's folder. The kit's
-# template streams the DEF's fill to layers of its own, so each metal's fill is mapped to its fill datatype.
+# template streams the DEF's fill to layers of its own, so each metal's fill is mapped to its fill datatype, and it
+# streams placement blockages to a stray layer, so those are left out.
 $(KLAYOUT_TECH): $(PLATFORM_DIR)/sky130hd.lyt $(TECH_LEF) $(CELL_LEF) $(SRAM_VIEWS)
 	@mkdir -p $(dir $@)
 	sed -e "s|<lef-files>.*</lef-files>|$(foreach lef,$(abspath $(TECH_LEF) $(CELL_LEF) $(foreach macro,$(SRAM_MACROS),$(KIT_COPY)/$(macro).lef)),<lef-files>$(lef)</lef-files>)|" \
+		-e "s|<produce-blockages>true|<produce-blockages>false|" \
 		-e "s|'via.pin : 68/58')|'via.pin : 68/58';'met1.FILL : 36/28';'met2.FILL : 41/28';'met3.FILL : 34/28';'met4.FILL : 51/28';'met5.FILL : 59/28')|" \
 		$< > $@
 
 # Clock tree with repair at both corners
 $(RESULTS)/4_cts.hash: FORCE
-	$(call input_hash,flow/cts.tcl $(COMMON),$(KIT_VARS) $(CTS_TAP_PITCH) $(CTS_SPINE_SEGMENT) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(CTS_BALANCE_TOLERANCE) $(SETUP_MARGIN) $(HOLD_MARGIN) $(THREADS))
+	$(call input_hash,flow/cts.tcl $(COMMON),$(KIT_VARS) $(CTS_TAP_PITCH) $(CTS_GATE_SQUARE) $(CTS_SPINE_SEGMENT) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(CTS_BALANCE_TOLERANCE) $(SETUP_MARGIN) $(HOLD_MARGIN) $(THREADS))
 
 $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(RESULTS)/4_cts.hash
 	$(call run_stage,4_cts,$(OPENROAD) flow/cts.tcl)
 
 # Global routing with repair and antenna diodes
 $(RESULTS)/5_1_grt.hash: FORCE
-	$(call input_hash,flow/route.tcl $(COMMON),$(KIT_VARS) $(ROUTE_ADJUSTMENTS) $(SETUP_MARGIN) $(HOLD_MARGIN) $(THREADS))
+	$(call input_hash,flow/route.tcl $(COMMON),$(KIT_VARS) $(ROUTE_ADJUSTMENTS) $(SETUP_MARGIN) $(ROUTE_HOLD_MARGIN) $(THREADS))
 
 $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(RESULTS)/5_1_grt.hash
 	$(call run_stage,5_1_grt,ROUTE_STEP=global $(OPENROAD) flow/route.tcl)
 
 # Detailed routing
-$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
+$(RESULTS)/5_route.hash: FORCE
+	$(call input_hash,flow/route.tcl $(COMMON),$(KIT_VARS) $(ROUTE_END_ITERATION) $(THREADS))
+
+$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb $(RESULTS)/5_route.hash
 	$(call run_stage,5_2_route,ROUTE_STEP=detail $(OPENROAD) flow/route.tcl)
+
+# Timing repair on the routed database with extracted parasitics
+$(RESULTS)/5_eco.hash: FORCE
+	$(call input_hash,flow/eco.tcl $(COMMON),$(KIT_VARS) $(ROUTE_ADJUSTMENTS) $(ROUTE_END_ITERATION) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(RCX_RULES_MAX) $(RCX_RULES_MIN) $(THREADS))
+
+$(RESULTS)/5_eco.odb: $(RESULTS)/5_route.odb $(RESULTS)/5_eco.hash
+	$(call run_stage,5_3_eco,$(OPENROAD) flow/eco.tcl)
 
 # Fillers, metal fill, netlist and DEF
 $(RESULTS)/6_final.hash: FORCE
 	$(call input_hash,flow/finish.tcl $(COMMON) $(FILL_RULES),$(KIT_VARS))
 
-$(RESULTS)/6_final.odb $(RESULTS)/6_final.def $(RESULTS)/6_final.v &: $(RESULTS)/5_route.odb $(RESULTS)/6_final.hash
+$(RESULTS)/6_final.odb $(RESULTS)/6_final.def $(RESULTS)/6_final.v &: $(RESULTS)/5_eco.odb $(RESULTS)/6_final.hash
 	$(call run_stage,6_1_finish,$(OPENROAD) flow/finish.tcl)
 
 # GDS streamed from the DEF and the kit's cell and SRAM layouts

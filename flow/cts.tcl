@@ -20,16 +20,21 @@ proc centre {box} {
 # Collect the sinks of the core clock pin
 # Register and clock gate clock pins count at the cell centre, SRAM clock pins at the pin itself.
 set clock_net [$block findNet core_clk]
-set sinks {}
-foreach iterm [$clock_net getITerms] {
+proc location {iterm} {
     set inst [$iterm getInst]
     if {[[$inst getMaster] isBlock]} {
-        set location [centre [$iterm getBBox]]
-    } else {
-        set location [centre [$inst getBBox]]
+        return [centre [$iterm getBBox]]
     }
-    lappend sinks [list $iterm {*}$location]
+    return [centre [$inst getBBox]]
 }
+proc clock_sinks {} {
+    set sinks {}
+    foreach iterm [$::clock_net getITerms] {
+        lappend sinks [list $iterm {*}[location $iterm]]
+    }
+    return $sinks
+}
+set sinks [clock_sinks]
 puts "Core clock: [llength $sinks] sinks on the pin net"
 
 # Find the height of the spine from the registers of the core clock domain
@@ -60,8 +65,10 @@ proc free_point {x y} {
 }
 
 # Lay out the spine from the clock pin
-# It runs north from the southwest pin to the median register height, then east along the data flow, with a tap
-# every pitch. It ends at the last tap that still collects sinks, so no leg turns back towards the pin.
+# It runs north from the southwest pin to the median register height, then east along the data flow. A column of
+# taps crosses it every pitch, fed by a rib north and a rib south, so that each tap serves a square of about one
+# pitch and the local trees stay shallow. A routed trial with taps on the spine alone, each serving a strip the
+# height of the core, reached 6.6 ns of insertion at ss.
 set pin_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
 lassign [centre $pin_box] pin_x pin_y
 set core [$block getCoreArea]
@@ -71,50 +78,90 @@ set east_end 0
 foreach sink $sinks {
     set east_end [expr {max($east_end, [lindex $sink 1])}]
 }
-set taps {}
-set along [um 10]
-set rise [expr {$spine_y - $pin_y}]
-while {1} {
-    if {$along <= $rise} {
-        set point [list $spine_x [expr {$pin_y + $along}]]
-    } else {
-        set point [list [expr {$spine_x + $along - $rise}] $spine_y]
-    }
-    if {[lindex $point 0] > $east_end} {
-        break
-    }
-    lappend taps [free_point {*}$point]
-    set along [expr {$along + $pitch}]
+set columns {}
+for {set x $spine_x} {$x - $pitch / 2 <= $east_end} {incr x $pitch} {
+    lappend columns $x
 }
+set rows {}
+for {set y [expr {$spine_y - $pitch * int(($spine_y - [$core yMin]) / $pitch)}]} {$y <= [$core yMax]} {incr y $pitch} {
+    lappend rows $y
+}
+
+# Clone each core clock gate for every square that its registers occupy
+# A gate whose registers spread over much of the core needs a deep tree of its own, and in a trial these trees
+# set the insertion (5.6 ns before balance). A clone in each square keeps every gated tree inside one square.
+# Each clone shares the gate's enable and test enable, so the registers see the same gating.
+set gate_master [$db findMaster sky130_fd_sc_hd__sdlclkp_4]
+set square [um $::env(CTS_GATE_SQUARE)]
+set gates {}
+foreach inst [$block getInsts] {
+    if {[string match sky130_fd_sc_hd__sdlclkp_* [[$inst getMaster] getName]] && [[$inst findITerm CLK] getNet] eq $clock_net} {
+        lappend gates $inst
+    }
+}
+
+# Put a gate at the centre of the registers that it drives, where the tap of their square collects it
+proc move_to_loads {gate iterms} {
+    set x 0
+    set y 0
+    foreach iterm $iterms {
+        lassign [location $iterm] load_x load_y
+        set x [expr {$x + $load_x / double([llength $iterms])}]
+        set y [expr {$y + $load_y / double([llength $iterms])}]
+    }
+    $gate setLocation [expr {int($x)}] [expr {int($y)}]
+    $gate setPlacementStatus PLACED
+}
+set clone_count 0
+foreach gate $gates {
+    set gated_net [[$gate findITerm GCLK] getNet]
+    array unset groups
+    foreach iterm [$gated_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        lassign [location $iterm] x y
+        lappend groups([expr {$x / $square}],[expr {$y / $square}]) $iterm
+    }
+    set keys [lsort -command {apply {{a b} {expr {[llength $::groups($b)] - [llength $::groups($a)]}}}} [array names groups]]
+    move_to_loads $gate $groups([lindex $keys 0])
+    foreach key [lrange $keys 1 end] {
+        incr clone_count
+        set name [$gate getName]_clone_$clone_count
+        set clone [odb::dbInst_create $block $gate_master $name]
+        [$clone findITerm CLK] connect $clock_net
+        [$clone findITerm GATE] connect [[$gate findITerm GATE] getNet]
+        [$clone findITerm SCE] connect [[$gate findITerm SCE] getNet]
+        set net [odb::dbNet_create $block [$gated_net getName]_clone_$clone_count]
+        $net setSigType CLOCK
+        [$clone findITerm GCLK] connect $net
+        foreach iterm $groups($key) {
+            $iterm disconnect
+            $iterm connect $net
+        }
+        move_to_loads $clone $groups($key)
+    }
+}
+puts "Core clock: [llength $gates] gates, $clone_count clones in squares of $::env(CTS_GATE_SQUARE) um"
+set sinks [clock_sinks]
 
 # Give every sink to its nearest tap
-set members [lrepeat [llength $taps] {}]
+array set members {}
 foreach sink $sinks {
     lassign $sink iterm x y
-    set best 0
-    set best_distance inf
-    set index 0
-    foreach tap $taps {
-        set distance [expr {abs($x - [lindex $tap 0]) + abs($y - [lindex $tap 1])}]
-        if {$distance < $best_distance} {
-            set best $index
-            set best_distance $distance
-        }
-        incr index
-    }
-    lset members $best [concat [lindex $members $best] [list $iterm]]
-}
-while {[llength [lindex $members end]] == 0} {
-    set taps [lrange $taps 0 end-1]
-    set members [lrange $members 0 end-1]
+    set column [expr {min(max(0, round(double($x - $spine_x) / $pitch)), [llength $columns] - 1)}]
+    set row [expr {min(max(0, round(double($y - [lindex $rows 0]) / $pitch)), [llength $rows] - 1)}]
+    lappend members($column,$row) $iterm
 }
 
-# Build the spine and its taps from clkbuf_16
-# A clkbuf_16 stage costs 0.5 to 0.8 ns at the slow corner and the wire between adds little, so the spine is
-# repeated only every segment and the tap buffers hang from it between repeaters.
+# Build the spine, ribs and taps from clkbuf_16
+# The spine is repeated every segment of its length, its rise included, and the ribs hang from it between
+# repeaters. In a trial with repeaters only at the columns, the first buffer drove 2.4 mm (0.57 pF) in 0.78 ns at
+# ss, and its slow edge cost the next stage 1.0 ns.
 set spine_master [$db findMaster sky130_fd_sc_hd__clkbuf_16]
 proc add_buffer {name x y input output} {
     global block spine_master
+    lassign [free_point $x $y] x y
     set inst [odb::dbInst_create $block $spine_master $name]
     $inst setLocation [expr {$x - [$spine_master getWidth] / 2}] $y
     $inst setPlacementStatus PLACED
@@ -122,40 +169,71 @@ proc add_buffer {name x y input output} {
     [$inst findITerm X] connect $output
     return $inst
 }
+proc add_net {name} {
+    global block
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    return $net
+}
 set segment [um $::env(CTS_SPINE_SEGMENT)]
+set rise [expr {$spine_y - $pin_y}]
+proc spine_point {along} {
+    global rise spine_x spine_y pin_y
+    if {$along <= $rise} {
+        return [list $spine_x [expr {$pin_y + $along}]]
+    }
+    return [list [expr {$spine_x + $along - $rise}] $spine_y]
+}
 set feed $clock_net
-set spine_nets {}
+set trunk_nets {}
 set tap_nets {}
-set index 0
-set repeat_at 0
-foreach tap $taps sink_list $members {
-    lassign $tap x y
-    if {$index * $pitch >= $repeat_at} {
-        set spine_net [odb::dbNet_create $block clock_spine_[llength $spine_nets]]
-        $spine_net setSigType CLOCK
-        add_buffer clock_spine_buffer_[llength $spine_nets] $x $y $feed $spine_net
-        lappend spine_nets $spine_net
+set repeat_at [um 10]
+set tap_count 0
+for {set column 0} {$column < [llength $columns]} {incr column} {
+    set x [lindex $columns $column]
+    set along [expr {$rise + $x - $spine_x}]
+    while {$repeat_at <= $along} {
+        set spine_net [add_net clock_spine_[llength $trunk_nets]]
+        add_buffer clock_spine_buffer_[llength $trunk_nets] {*}[spine_point $repeat_at] $feed $spine_net
+        lappend trunk_nets $spine_net
         set feed $spine_net
         set repeat_at [expr {$repeat_at + $segment}]
     }
-    if {[llength $sink_list]} {
-        set tap_net [odb::dbNet_create $block clock_tap_$index]
-        $tap_net setSigType CLOCK
-        add_buffer clock_tap_buffer_$index $x [expr {$y + [um 2.72]}] $feed $tap_net
-        foreach iterm $sink_list {
-            $iterm disconnect
-            $iterm connect $tap_net
+    foreach side {south north} {
+        set row_list {}
+        for {set row 0} {$row < [llength $rows]} {incr row} {
+            set y [lindex $rows $row]
+            if {($side eq "south") == ($y < $spine_y) && [info exists members($column,$row)]} {
+                lappend row_list [list $row $y]
+            }
         }
-        lappend tap_nets clock_tap_$index
+        if {![llength $row_list]} {
+            continue
+        }
+        set rib_net [add_net clock_rib_${column}_$side]
+        add_buffer clock_rib_buffer_${column}_$side $x [expr {$spine_y + ($side eq "north" ? [um 2.72] : -[um 2.72])}] \
+            $feed $rib_net
+        lappend trunk_nets $rib_net
+        foreach entry $row_list {
+            lassign $entry row y
+            set tap_net [add_net clock_tap_${column}_$row]
+            add_buffer clock_tap_buffer_${column}_$row $x $y $rib_net $tap_net
+            foreach iterm $members($column,$row) {
+                $iterm disconnect
+                $iterm connect $tap_net
+            }
+            lappend tap_nets [$tap_net getName]
+            incr tap_count
+            puts [format "Tap %2d,%-2d at (%7.1f %7.1f): %4d sinks" $column $row [expr {$x / double($dbu)}] \
+                [expr {$y / double($dbu)}] [llength $members($column,$row)]]
+        }
     }
-    puts [format "Tap %2d at (%7.1f %7.1f): %4d sinks" $index [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] \
-        [llength $sink_list]]
-    incr index
 }
+puts "Core clock: $tap_count taps in [llength $columns] columns"
 
-# Route the spine at double width and spacing
+# Route the spine and ribs at double width and spacing
 create_ndr -name clock_spine -width {met3 0.6 met4 0.6} -spacing {met3 0.6 met4 0.6}
-foreach net $spine_nets {
+foreach net $trunk_nets {
     assign_ndr -ndr clock_spine -net [$net getName]
 }
 
@@ -264,11 +342,12 @@ proc chain {head deficit} {
     }
     return $inserted
 }
+# Buffers inserted on a pin inside a module take the module's name as a prefix.
 proc pad {iterms deficit} {
     set net [[lindex $iterms 0] getNet]
     set driver [$net getFirstOutput]
     set loads [expr {[llength [$net getITerms]] - 1}]
-    if {$driver ne "NULL" && [string match clock_pad_* [[$driver getInst] getName]] && [llength $iterms] == $loads} {
+    if {$driver ne "NULL" && [string match *clock_pad_* [[$driver getInst] getName]] && [llength $iterms] == $loads} {
         return [chain [[$driver getInst] findITerm A] $deficit]
     }
     insert_pad $iterms sky130_fd_sc_hd__clkbuf_4
@@ -386,9 +465,11 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
 
-# Legalize the tree, then repair setup at the slow corner and hold at the fast corner together
+# Legalize the tree, repair the slew of the enables that the gate clones share, then repair setup at the slow
+# corner and hold at the fast corner together
 detailed_placement
 estimate_parasitics -placement
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 

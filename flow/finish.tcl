@@ -1,7 +1,7 @@
 # Finishing
 
 source flow/common.tcl
-load_stage 5_route
+load_stage 5_eco
 set block [ord::get_db_block]
 
 # Fill the empty sites with filler cells

@@ -27,28 +27,29 @@ if {$step eq "global"} {
     # Route globally and read the congestion
     global_route -congestion_iterations 100 -congestion_report_file $results/reports/congestion.rpt -verbose
 
-    # Repair slew, capacitance and timing with global-route parasitics
+    # Repair slew, capacitance and setup with global-route parasitics
     estimate_parasitics -global_routing
     report_worst_slack -max
     report_worst_slack -min
     repair_design -slew_margin 10 -cap_margin 10
     repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
 
-    # Repair hold with placement parasitics
+    # Protect gates from antenna charge with diodes
+    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+
+    # Repair hold with placement parasitics, after the diodes have loaded the nets
     # With global-route parasitics every hold buffer reroutes its nets, which took over 15 minutes for 57
-    # endpoints. Hold at the fast corner rests on cell delays, and the margin covers the wires.
+    # endpoints. Hold at the fast corner rests on cell delays, and a wider margin than placement's covers the
+    # wires (with 0.05 ns, routed and extracted hold missed by up to 0.12 ns at ff).
     estimate_parasitics -placement
-    repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
-    estimate_parasitics -global_routing
+    repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN)
 
     # Legalize the repairs and route again
     # The router does not know the nets of the hold buffers, so an incremental route crashes here. A full route
-    # takes about a minute.
+    # takes about a minute, and the few antennas it brings back are repaired once more.
     detailed_placement
     global_route -congestion_iterations 100 -congestion_report_file $results/reports/congestion_repair.rpt -verbose
-
-    # Protect gates from antenna charge with diodes
-    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 2 -ratio_margin 30
     check_placement -verbose
     global_connect
 
@@ -70,13 +71,14 @@ if {$step eq "global"} {
 
 # Route in detail on the signal layers that the session set, met1 to met4
 # Nothing above met4 carries a signal, because met5 holds the power straps alone.
+# The router stops after a set number of iterations, because markers that it has not cleared by then stay.
 detailed_route -output_drc $results/reports/route_drc.rpt -output_maze $results/reports/maze.log -drc_report_iter_step 10 \
-    -save_guide_updates -verbose 1
+    -droute_end_iter $::env(ROUTE_END_ITERATION) -save_guide_updates -verbose 1
 
 # Repair the antennas that remain on the routed wires, then route the changes
 for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
     repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 10
-    detailed_route -output_drc $results/reports/route_drc.rpt -verbose 1
+    detailed_route -output_drc $results/reports/route_drc.rpt -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1
 }
 check_antennas -report_file $results/reports/antennas.rpt
 global_connect

@@ -20,8 +20,8 @@ if {$step eq "layout"} {
 
     # Extract each corner with its own rules
     # Slow timing takes the maximum RC, fast timing the minimum.
+    define_process_corner -ext_model_index 0 rules
     foreach {corner rules} [list ss $::env(RCX_RULES_MAX) tt $::env(RCX_RULES_NOM) ff $::env(RCX_RULES_MIN)] {
-        define_process_corner -ext_model_index 0 $corner
         extract_parasitics -ext_model_file $rules
         write_spef $views/${design}_$corner.spef
     }

@@ -34,12 +34,9 @@ foreach pin [get_pins -of_objects [all_registers -clock core_clk] -filter "is_cl
     set latest ""
     set paths [$vertex path_iterator rise max]
     while {[$paths has_next]} {
-        set path [$paths next]
-        if {[sta::get_name [$path clock]] ne "core_clk"} {
-            continue
-        }
-        if {$latest eq "" || [$path arrival] > $latest} {
-            set latest [$path arrival]
+        set time [[$paths next] arrival]
+        if {$latest eq "" || $time > $latest} {
+            set latest $time
         }
     }
     $paths finish
@@ -52,14 +49,20 @@ if {[llength $times] == 0} {
     exit 1
 }
 set times [lsort -real -index 0 $times]
-lassign [lindex $times 0] earliest earliest_pin
-lassign [lindex $times end] latest latest_pin
+set earliest [lindex $times 0 0]
+set latest [lindex $times end 0]
 set skew [expr {$latest - $earliest}]
 
 # Report each figure against its limit
 puts [format "check_clock: %d core_clk sinks" [llength $times]]
-puts [format "check_clock: earliest arrival %.3f ns at %s" $earliest $earliest_pin]
-puts [format "check_clock: latest arrival %.3f ns at %s" $latest $latest_pin]
+foreach entry [lrange $times 0 4] {
+    puts [format "check_clock: early %.3f ns at %s" {*}$entry]
+}
+foreach entry [lrange $times end-4 end] {
+    puts [format "check_clock: late  %.3f ns at %s" {*}$entry]
+}
+set middle [lindex $times [expr {[llength $times] / 2}] 0]
+puts [format "check_clock: median arrival %.3f ns" $middle]
 set failed 0
 foreach {name value limit} [list insertion $latest $max_insertion skew $skew $max_skew] {
     set verdict [expr {$value <= $limit ? "pass" : "FAIL"}]
