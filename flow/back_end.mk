@@ -75,10 +75,11 @@ $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb $(RESULTS)/5_route.hash
 
 # Timing repair on the routed database with extracted parasitics
 $(RESULTS)/5_eco.hash: FORCE
-	$(call input_hash,flow/eco.tcl $(COMMON),$(KIT_VARS) $(ROUTE_ADJUSTMENTS) $(ROUTE_END_ITERATION) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(RCX_RULES_MAX) $(RCX_RULES_MIN) $(THREADS))
+	$(call input_hash,flow/eco.tcl $(COMMON),$(KIT_VARS) $(ROUTE_END_ITERATION) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(RCX_RULES_MAX) $(RCX_RULES_MIN) $(THREADS))
 
 $(RESULTS)/5_eco.odb: $(RESULTS)/5_route.odb $(RESULTS)/5_eco.hash
-	$(call run_stage,5_3_eco,$(OPENROAD) flow/eco.tcl)
+	$(call run_stage,5_3_extract,ECO_STEP=extract $(OPENROAD) flow/eco.tcl)
+	$(call run_stage,5_4_eco,ECO_STEP=repair $(OPENROAD) flow/eco.tcl)
 
 # Fillers, metal fill, netlist and DEF
 $(RESULTS)/6_final.hash: FORCE

@@ -13,11 +13,17 @@ set_dont_use_cells
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 file mkdir $results/reports $results/eco
 
-# Extract the routed wires, the slow corner with the maximum RC and the fast one with the minimum
-define_process_corner -ext_model_index 0 rules
-foreach {corner rules} [list ss $::env(RCX_RULES_MAX) ff $::env(RCX_RULES_MIN)] {
-    extract_parasitics -ext_model_file $rules
-    write_spef $results/eco/$corner.spef
+# Extract the routed wires in a session of its own, the slow corner with the maximum RC and the fast one with
+# the minimum
+# Extraction reorders the wires of the database it reads and moves some of their ends off the track grid, which
+# the detailed router then refuses (DRT-1010), so the repair session never extracts.
+if {$::env(ECO_STEP) eq "extract"} {
+    define_process_corner -ext_model_index 0 rules
+    foreach {corner rules} [list ss $::env(RCX_RULES_MAX) ff $::env(RCX_RULES_MIN)] {
+        extract_parasitics -ext_model_file $rules
+        write_spef $results/eco/$corner.spef
+    }
+    exit
 }
 foreach corner {ss ff} {
     read_spef -corner $corner $results/eco/$corner.spef
@@ -41,6 +47,9 @@ foreach net [$block getNets] {
 }
 
 # Repair slew, capacitance, setup and hold with the extracted parasitics
+# The global router runs here without the layer adjustments of the routing stage: with the routed wires in place
+# they left too little room, and the guides that the antenna repair then wrote were marked congested, which the
+# detailed router refuses (DRT-0352).
 global_route -start_incremental
 repair_design -slew_margin 5 -cap_margin 5
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
@@ -58,6 +67,51 @@ foreach inst [$block getInsts] {
         set net [$iterm getNet]
         if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
             dict set dirty [$net getName] $net
+        }
+    }
+}
+
+# Cells beside a changed one can lose the access to their pins, which stops the router (DRT-1231), so their nets
+# are routed again too. Changed cells are binned in 20 um squares, and every cell whose box comes within 5 um of
+# one is taken.
+set bin [expr {20 * [$block getDbUnitsPerMicron]}]
+set reach [expr {5 * [$block getDbUnitsPerMicron]}]
+set changed {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]} {
+        set box [$inst getBBox]
+        for {set x [expr {([$box xMin] - $reach) / $bin}]} {$x <= ([$box xMax] + $reach) / $bin} {incr x} {
+            for {set y [expr {([$box yMin] - $reach) / $bin}]} {$y <= ([$box yMax] + $reach) / $bin} {incr y} {
+                dict lappend changed $x,$y [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+                    [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+            }
+        }
+    }
+}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        continue
+    }
+    set box [$inst getBBox]
+    set near 0
+    foreach key [list [expr {[$box xMin] / $bin}],[expr {[$box yMin] / $bin}] [expr {[$box xMax] / $bin}],[expr {[$box yMin] / $bin}]] {
+        if {[dict exists $changed $key]} {
+            foreach area [dict get $changed $key] {
+                lassign $area x0 y0 x1 y1
+                if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
+                    set near 1
+                    break
+                }
+            }
+        }
+    }
+    if {$near} {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                dict set dirty [$net getName] $net
+            }
         }
     }
 }
@@ -79,15 +133,38 @@ dict for {name net} $dirty {
 puts "ECO: [dict size $dirty] nets changed, $unwired of them unwired"
 
 # Route the changed nets, globally and then in detail
-foreach {layer adjustment} $::env(ROUTE_ADJUSTMENTS) {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
-global_route -end_incremental -congestion_report_file $results/reports/congestion_eco.rpt
+# The detailed router clears the few global overflows that the unwired nets may leave.
+global_route -end_incremental -allow_congestion -congestion_report_file $results/reports/congestion_eco.rpt
 detailed_route -output_drc $results/reports/eco_drc.rpt -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1
+
+# Take the congested mark off the guides of the diode nets
+# The antenna repair reroutes the nets that get a diode and marks their guides congested wherever the global
+# router sees overflow with every routed wire in place, and the detailed router then refuses to start (DRT-0352).
+# The detailed router's own check and the sign-off DRC judge the result.
+proc clear_congested_guides {} {
+    set count 0
+    foreach net [[ord::get_db_block] getNets] {
+        set redo {}
+        foreach guide [$net getGuides] {
+            if {[$guide isCongested]} {
+                lappend redo [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isConnectedToTerm]]
+                odb::dbGuide_destroy $guide
+            }
+        }
+        foreach entry $redo {
+            lassign $entry layer via_layer box to_term
+            set guide [odb::dbGuide_create $net $layer $via_layer $box 0]
+            $guide setIsConnectedToTerm $to_term
+            incr count
+        }
+    }
+    puts "ECO: $count congested guides cleared"
+}
 
 # Repair the antennas of the new wires
 for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
     repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 10
+    clear_congested_guides
     detailed_route -output_drc $results/reports/eco_drc.rpt -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1
 }
 check_antennas -report_file $results/reports/eco_antennas.rpt

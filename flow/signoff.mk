@@ -33,7 +33,7 @@ signoff-start:
 signoff: signoff-start $(SIGNOFF_INPUTS)
 	@: > $(SIGNOFF_SUMMARY)
 	@date +%s > $(RESULTS)/signoff_checks_start
-	$(call signoff_check,signoff,signoff run signoff/$(DESIGN).toml --record --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS),grep -q '^SIGNOFF PASS' $(LOGS)/signoff_signoff.log)
+	$(call signoff_check,signoff,signoff run signoff/$(DESIGN).toml -D results=$(RESULTS) --record --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS),grep -q '^SIGNOFF PASS' $(LOGS)/signoff_signoff.log)
 	$(call signoff_check,clock-check,$(CHECK_MAKE) clock-check CLOCK_CHECK_STAGE=6_final)
 	$(call signoff_check,scan-flush,$(CHECK_MAKE) scan-flush)
 	$(call signoff_check,reset-x,$(CHECK_MAKE) reset-x)
