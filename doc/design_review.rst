@@ -3,7 +3,8 @@ Design review
 =============
 
 The plan was reviewed before design work by working concrete cases through it, and it was reviewed again when the
-crossing, boundary and commit rules changed. Each row gives a case that failed, its severity, the fix or the
+crossing, boundary and commit rules changed. Rows F1 to F5 are faults that the first full pass through layout
+found. Each row gives a case that failed, its severity, the fix or the
 reason for none, and the test or run that covers it. Bench runs are selected with ``+test=NAME``.
 
 .. list-table::
@@ -61,8 +62,8 @@ reason for none, and the test or run that covers it. Bench runs are selected wit
      - serious
      - A spine from the southwest pin along the data flow with no return leg, and every ``core_clk`` sink within
        4.2 mm of the pin, 3.70 ns with derate
-     - Clock tree run with the insertion and skew script over every register and SRAM clock pin at ss. Neither
-       the run nor the script exists yet
+     - ``make clock-check`` over every register and SRAM clock pin at ss on the final database. The limit is
+       missed (row F5)
    * - R7
      - A1 rounding fit neither the gate budget nor the slack. With a register-set overlay scale the guard bit was
        lost in A0 and rebuilding it took 31 gates, and a ripple increment through clusters 140 um apart took about
@@ -86,7 +87,7 @@ reason for none, and the test or run that covers it. Bench runs are selected wit
        1.60 V)
      - minor
      - Drop judged at ss, 1.60 V, 100 C against 48 mV, and straps sized for it
-     - IR check of the sign-off at the ss power corner. No grid or IR run exists yet
+     - IR check of the sign-off at the ss power corner
    * - R10
      - A tile record dropped while no register read was in progress could not raise ``irq``, and a STATUS clear
        could only travel with the next commit at a start of frame
@@ -116,3 +117,37 @@ reason for none, and the test or run that covers it. Bench runs are selected wit
      - A commit is taken at once when the engine is stopped or when the commit clears enable. A commit already
        pending when the video stops is released by writing ENGINE[8], which stops the engine at once
      - ``+test=commit``, ``+test=curve``
+   * - F1
+     - In a routed trial the clock-gate enables of the video input missed the gating check by up to 0.22 ns at
+       ss: they came from the video pins through the whole pair classification, and the gates see the clock
+       ahead of their own trees
+     - serious
+     - The register terms are formed apart, so the pins reach the enables through few gates, and the pixel
+       registers load on every transferred pair
+     - Slack at every stage of the flow and at sign-off; ``+test=workload`` and the other runs
+   * - F2
+     - ``u_hist_s3`` turned by 90 degrees ran its met4 pins across the met4 direction, with 318 spacing errors in
+       the routed trial
+     - serious
+     - The macro stands unturned on the east edge between the rows, port-0 pins facing south
+     - ``scripts/check_floorplan.tcl`` (orientation) and the DRC of the sign-off
+   * - F3
+     - A frame stopped just after a pixel that completes an S2 or S3 tile lost that tile's record when the next
+       frame started within about 8 cycles of the stop
+     - serious
+     - The filter bank keeps a stopped frame's samples to its end, because the next frame's first band sample
+       comes at least a line after its first pair
+     - ``+test=stops``
+   * - F4
+     - ``m_tile_tlast`` was unknown in reset and until the first tile word, because its register had no reset
+     - minor
+     - The marker resets to 0 with the core
+     - ``make reset-x`` (four-state reset check) on the final netlist
+   * - F5
+     - The plan's clock budget counted one leaf buffer and one gate, but the local trees under the taps and the
+       gated trees add several ``clkbuf_16`` stages of 0.25 to 0.6 ns each at ss
+     - serious
+     - Ribs and a grid of taps, and clock gates cloned per 200 um square, shorten the local trees. The 4.0 ns
+       limit is still missed
+     - ``make clock-check`` on the final database (README)
+

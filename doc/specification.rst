@@ -469,15 +469,30 @@ spacing, runs from the pin along the data flow, and local trees hang from its ta
 towards the pin. Insertion delay is at most 4.0 ns and skew at most 0.6 ns at the slow corner, over every register
 and SRAM clock pin of ``core_clk``.
 
-The budget to the farthest sink is 2.52 ns of spine (4.2 mm at 0.6 ns/mm), 0.5 ns of leaf buffer and 0.5 ns of
-clock gate, 3.52 ns in all and 3.70 ns with the 5% derate, which leaves 0.30 ns. Every ``core_clk`` sink must
-therefore lie within 4.2 mm (Manhattan) of the clock pin. The northeast corner of the 3.15 by 2.10 mm core
-reaches 5.25 mm. Macros and halos cover most of the region beyond 4.2 mm, and the triangle that they leave free,
-west of ``u_hist_s3`` and below the east end of the north row, is covered by a placement blockage. The east macro
-of the north row (``u_hist_s2_b``) has its ``clk0`` pin at its southwest corner, 4.19 mm from the core's
-southwest corner, so that sink stands at the limit. It moves out by about 9 um for each 0.01 mm2 of cells above
-the plan. The 0.30 ns left in the budget is worth about 0.47 mm of spine, so the clock tree run at the measured
-area decides whether the north row has to move.
+The tree is built in four levels, each from ``clkbuf_16``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Level
+     - Layout
+   * - Spine
+     - North from the pin to the median register height, then east. A repeater every 800 um of its length
+   * - Ribs
+     - A column every 400 um along the spine, fed by one rib to the north and one to the south
+   * - Taps
+     - One on each rib every 400 um, serving the sinks of its 400 um square through a local tree
+   * - Clock gates
+     - Every ``core_clk`` gate is cloned for each 200 um square that its registers occupy, and each clone drives
+       a local gated tree
+
+Delay cells above the taps, the gates and the leaf groups then balance every sink against the latest one. The
+plan's budget, 2.52 ns of spine (4.2 mm at 0.6 ns/mm), 0.5 ns of leaf buffer and 0.5 ns of clock gate, left out
+the levels of the local trees and the gated trees. At the slow corner every ``clkbuf_16`` stage costs 0.25 to
+0.6 ns, so the path to the farthest sink, about 4.5 mm away, takes 12 to 14 stages and about 5.8 ns before
+balance. The insertion limit of 4.0 ns is not met (see the README for the measured figure), and the timing of
+the design follows the tree, because the port budgets count from the mean clock arrival.
 
 SRAM clock pins are balanced with the registers that capture their half-cycle read data. The half cycle is
 5.61 ns. The macro's timing model gives data 0.38 to 0.53 ns after the falling edge, 0.58 ns with a 10% derate,
@@ -490,14 +505,17 @@ gate pipeline stage groups, tile accumulators and register banks. Valid bits and
 Power grid
 ==========
 
-The grid has met1 rails along the cell rows, vertical met4 straps and horizontal met5 straps. Each macro has a
-ring in its halo, and met5 straps cross the macro and connect to the macro's own met4 power ring.
+The grid has met1 rails along the cell rows, vertical met4 straps, horizontal met5 straps in VSS and VDD pairs
+and a met4 and met5 ring around the core. The met5 straps cross every macro and connect to its met4 supply pins.
+The macros have no ring of their own, because the per-macro rings broke the grid's connectivity. The block's supply
+pins are its met5 straps, which the chip grid is expected to join at both ends, on the west and east edges. The
+static drop analysis feeds the grid there, 1 um inside the end of every strap (``scripts/power_sources.tcl``).
 
 Static IR drop must stay within 3% of each rail at the slow corner (ss, 1.60 V, 100 C), which is 48 mV on VPWR
 and 48 mV on VGND. The analysis takes each SRAM at 6 mW (60 mW) and the logic and clock at about 80 mW from the
 workload activity, about 140 mW or 87.5 mA in all. The 48 mV is the block's share, measured from its own power
 pins. The drop of the chip grid up to those pins is counted at chip level. The strap pitch and width are set by the
-grid script. The IR analysis has not run yet.
+grid script.
 
 Test
 ====

@@ -19,3 +19,11 @@ rests on that model with a 10% derate and is an estimate.
      - The first placed database on the designed floorplan
    * - ``backend_trial.rst``
      - The clock tree and routing trial: insertion and skew miss their limits
+   * - ``own_checks.rst``
+     - The scan flush and four-state reset checks, each seen to fail on a bad input
+   * - ``backend.rst``
+     - The first full pass through routing and repair: the clock tree's structure and its routed insertion and
+       skew
+   * - ``signoff.rst``
+     - The whole sign-off run in both modes on the final database, and the project's own checks
+
