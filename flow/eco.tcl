@@ -13,6 +13,20 @@ set_dont_use_cells
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 file mkdir $results/reports $results/eco
 
+# Rename the scan port buffers and their nets without brackets
+# Sign-off's power run read these escaped names back from the parasitics as other names (STA-1648, STA-1650),
+# and stopped.
+foreach inst [$block getInsts] {
+    if {[regexp {^(scan_(in|out)_buffer)\[([0-9]+)\]$} [$inst getName] -> stem kind index]} {
+        $inst rename ${stem}_$index
+    }
+}
+foreach net [$block getNets] {
+    if {[llength [$net getBTerms]] == 0 && [regexp {^(scan_(in|out)_[a-z_]+)\[([0-9]+)\]$} [$net getName] -> stem kind index]} {
+        $net rename ${stem}_$index
+    }
+}
+
 # Extract the routed wires in a session of its own, the slow corner with the maximum RC and the fast one with
 # the minimum
 # Extraction reorders the wires of the database it reads and moves some of their ends off the track grid, which
@@ -130,6 +144,19 @@ dict for {name net} $dirty {
         incr unwired
     }
 }
+
+# Take the non-default rule off the clock trunk nets
+# The detailed router also rips up and reroutes nets that this stage did not touch. With their double width and
+# spacing, eight clock trunk nets came out open and with short met3 and met4 pieces (sign-off routing and LVS).
+# Their wires keep the width they have, and any piece routed again takes the default rule.
+set trunk_nets 0
+foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+        incr trunk_nets
+    }
+}
+puts "ECO: $trunk_nets nets without their non-default rule"
 puts "ECO: [dict size $dirty] nets changed, $unwired of them unwired"
 
 # Route the changed nets, globally and then in detail
