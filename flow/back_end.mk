@@ -37,7 +37,7 @@ cts: $(RESULTS)/4_cts.odb
 grt: $(RESULTS)/5_1_grt.odb
 route: $(RESULTS)/5_route.odb
 eco: $(RESULTS)/5_eco.odb
-finish: $(RESULTS)/6_final.gds $(RESULTS)/6_final.v $(RESULTS)/6_final.def
+finish: $(RESULTS)/6_final.gds $(RESULTS)/6_final.v $(RESULTS)/6_final.def $(RESULTS)/final.png
 views: $(VIEWS)/$(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib $(VIEWS)/$(DESIGN)_$(corner).spef) \
 	$(VIEWS)/$(DESIGN).sdc
 
@@ -94,6 +94,10 @@ $(RESULTS)/6_final.gds: $(RESULTS)/6_final.def $(KLAYOUT_TECH)
 		-rd in_files="$(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(macro).gds)" \
 		-rd seal_file="" -rd out_file=$@ -rd tech_file=$(KLAYOUT_TECH) -rd layer_map="" \
 		-r $(FLOW_HOME)/util/def2stream.py)
+
+# Picture of the final layout
+$(RESULTS)/final.png: $(RESULTS)/6_final.def flow/image.py
+	$(call run_stage,6_3_image,IMAGE_STAGE=6_final klayout -zz -r flow/image.py)
 
 # Abstract, parasitics and SDC
 $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).sdc $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).spef) &: \

@@ -15,13 +15,14 @@ config.lef_files = [os.environ["TECH_LEF"], os.environ["CELL_LEF"]] + [
     os.path.abspath(os.path.join(os.environ["KIT_COPY"], macro + ".lef")) for macro in os.environ["SRAM_MACROS"].split()
 ]
 
-# Read the placed design
+# Read the placed design, or the stage that IMAGE_STAGE names
+stage = os.environ.get("IMAGE_STAGE", "3_place")
 placed = pya.Layout()
-placed.read(os.path.join(os.environ["RESULTS"], "3_place.def"), options)
+placed.read(os.path.join(os.environ["RESULTS"], stage + ".def"), options)
 top = placed.top_cell()
 
 # Draw every instance as its box, one layer and colour for each unit
-# Taps and the full power grid are left out, because at this size they hide the cells.
+# Taps, fillers and the full power grid are left out, because at this size they hide the cells.
 groups = [
     ("u_vi/", 0x8C564B), ("u_tf/", 0x1F77B4), ("u_conv_ref/", 0x2CA02C), ("u_conv_tst/", 0x98DF8A),
     ("u_diff/", 0xD62728), ("u_csf/", 0xFF7F0E), ("u_pool/", 0x9467BD), ("u_regs/", 0xE377C2),
@@ -38,7 +39,7 @@ for instance in top.each_inst():
     if cell.name.startswith("sky130_sram"):
         canvas.shapes(macro_layer).insert(box)
         continue
-    if not cell.name.startswith("sky130_fd_sc_hd__") or "tapvpwrvgnd" in cell.name:
+    if not cell.name.startswith("sky130_fd_sc_hd__") or any(kind in cell.name for kind in ("tapvpwrvgnd", "__fill_", "__decap_")):
         continue
     name = instance.property(1) or ""
     for index, (prefix, colour) in enumerate(groups):
@@ -64,6 +65,6 @@ for layer_index, colour, fill in [(101, 0x404040, False), (100, 0x505050, True)]
     view.insert_layer(view.end_layers(), properties)
 view.max_hier()
 view.zoom_fit()
-target = os.path.join(os.environ["RESULTS"], "place.png")
+target = os.path.join(os.environ["RESULTS"], "place.png" if stage == "3_place" else "final.png")
 view.save_image(target, 1500, 1000)
 print("Wrote " + target)
