@@ -579,6 +579,6 @@ against its reference software fails.
 Status of the figures
 =====================
 
-The core size, the spare-cell count and the power figure above rest on the planned cell area and the planned
-power, because synthesis, placement, clock tree, routing and IR analysis have not yet been run. The SRAM read
+The power figure above is the plan's. The first full pass measured 152 mW on the workload and a static drop of
+0.57% at ss, and its figures for timing, the clock tree and the spare cells are in the README. The SRAM read
 timing rests on a typical-corner model and is an estimate.
