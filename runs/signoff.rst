@@ -87,7 +87,15 @@ against 3%.
 Own checks::
 
     clock-check  FAIL     63 s    insertion 6.203 ns, skew 1.204 ns, median 5.398 ns at ss
-    OWN_CHECKS
+    scan-flush   pass    314 s    8 chains, 11,235 flip-flops, no mismatch
+    reset-x      pass     13 s    no control output unknown after either reset
+    floorplan    pass     24 s    starting utilization 46.22%, core 3219.5 x 2146.1 um, aspect 1.500
+    spares       FAIL     21 s    3.29% of 863,675 um2 of cells; 28 cells beyond 100 um
+    make signoff: 3529 s in all, 3466 s of checks
+
+The spare check prints 1000000.0 um as the farthest distance when no spare cell lies in the neighbouring
+100 um bins of a cell (``clock_spine_buffer_0`` at the clock pin): the count of 28 cells is right, the printed
+distance is a placeholder.
 
 Power and drop rest on the macros' stated power and on activity from a run without cell delays, as signoff notes.
 The SRAMs have a typical timing view only, so every path through them is an estimate. DRC leaves the SRAMs' insides
