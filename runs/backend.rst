@@ -38,11 +38,11 @@ same scripts on the earlier RTL. The stage times are those of that run.
      - -0.31 ns (TNS -1.55 ns), extracted
      - -0.03 ns, extracted
      - 0 DRC markers, 0 antenna violations
-   * - repair on the routed database
-     - see below
-     -
-     -
-     -
+   * - repair on the routed database (commit f738d91)
+     - 1,159 s
+     - -1.48 ns at sign-off (the stage's estimate gave +0.04 ns)
+     - +0.084 ns at sign-off
+     - 1,760 nets routed again, 0 DRC markers, 0 antenna violations
 
 Clock tree
 ----------
@@ -87,4 +87,8 @@ Repair after routing
 Extraction rewrites the wires of the database it reads (``odb::orderWires``), and the detailed router then
 stopped on wires off the track grid (DRT-1010). The repair stage therefore extracts in a session of its own and
 reads the parasitics in the next. A first trial also stopped on a pin that a moved neighbour had blocked
-(DRT-1231), so the nets of every cell within 5 um of a changed cell are routed again as well.
+(DRT-1231), so the nets of every cell within 5 um of a changed cell are routed again as well. The next trial stopped
+in incremental global routing with the routing stage's layer adjustments (GRT-0232), which the stage now leaves
+out, and then in the antenna round, whose reroute had marked its guides congested (DRT-0352); the stage clears that
+mark. On the final database the first whole sign-off run found 8 clock trunk nets open, rerouted by this stage
+with their non-default rule, so every net now loses that rule before the stage routes (``runs/signoff.rst``).

@@ -4,5 +4,10 @@ sizing,33d64e8,synthesis,,,,,,3112056,74935 cells at PQ_SEGMENTS 64
 placement,33d64e8,detailed placement,0.24,0.00,0.09,,,3297599,ss setup and ff hold with ideal clocks
 ci rehearsal,42fd648,global placement and scan,,,,,,,make -j 2 ci on a clean clone: all passed in 32 min
 backend trial,c0c9665 placement,detailed route (scratch),-0.18,-0.18,-0.04,0,318,,insertion 6.57 ns and skew 1.08 ns at ss; scripts not landed in this state
+stops run,af159ac,bench,,,,,,,+test=stops failed on the old RTL (S2 and S3 records lost); 16 of 16 bench items pass with the fix
+clock tree trials,270979e placement,clock tree (scratch probes),0.10,0.00,0.04,,,,latest sink before balance 6.01 ns with gate clones and 800 um spine segments; 5.83 ns with gates moved to their registers
+repair stage trials,270979e,repair after routing (second run of the scripts on the earlier RTL),,,,,,,stopped on DRT-1010 (extraction in the same session) then DRT-1231 (blocked pin) then GRT-0232 and DRT-0352; each fixed in flow/eco.tcl
+final placement,270979e (RTL 41be5a7),detailed placement,0.08,0.00,0.08,,,,ideal clocks; spare cells 4.31%; farthest logic cell 77 um from a spare
+final route,270979e (RTL 41be5a7),detailed route (extracted),-0.31,-1.55,-0.03,0,0,,insertion 6.19 ns and skew 1.22 ns at ss before repair
 sign-off first,1995510,final (whole signoff run),-1.50,-12.19,-0.079,0,22,863690,8 clock trunk nets open; insertion 6.20 ns skew 1.49 ns
 sign-off second,f738d91,final (whole signoff run),-1.48,-12.24,0.084,0,0,863675,DRC and LVS clean; insertion 6.20 ns skew 1.20 ns; IR 0.57% after the feed points were generated again (a8d015a)
