@@ -84,7 +84,7 @@ $(RESULTS)/3_3_scan.odb: $(RESULTS)/3_2_spares.odb $(RESULTS)/3_3_scan.hash
 
 # Detailed placement with repair at both corners
 $(RESULTS)/3_place.hash: FORCE
-	$(call input_hash,flow/detail_place.tcl $(COMMON),$(KIT_VARS) $(SETUP_MARGIN) $(HOLD_MARGIN) $(THREADS))
+	$(call input_hash,flow/detail_place.tcl flow/macro_edge.tcl $(COMMON),$(KIT_VARS) $(SETUP_MARGIN) $(HOLD_MARGIN) $(THREADS))
 
 $(RESULTS)/3_place.odb: $(RESULTS)/3_3_scan.odb $(RESULTS)/3_place.hash
 	$(call run_stage,3_4_detail_place,$(OPENROAD) flow/detail_place.tcl)

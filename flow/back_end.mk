@@ -23,6 +23,7 @@ export ROUTE_HOLD_MARGIN = 0.2
 # Repair after routing
 export ECO_SETUP_MARGIN = 0.02
 export ECO_HOLD_MARGIN = 0.03
+export CLOCK_TRIM_TARGET = 3.9
 
 # Extraction rules by corner
 export RCX_RULES_MAX = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
@@ -46,7 +47,7 @@ route: $(RESULTS)/5_route.odb
 eco: $(RESULTS)/5_eco.odb
 finish: $(RESULTS)/6_final.gds $(RESULTS)/6_final.v $(RESULTS)/6_final.def $(RESULTS)/final.png
 views: $(VIEWS)/$(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib $(VIEWS)/$(DESIGN)_$(corner).spef) \
-	$(VIEWS)/$(DESIGN).sdc
+	$(foreach mode,func shift,$(VIEWS)/$(DESIGN)_$(mode).sdc) $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).v
 
 # KLayout technology for streaming
 # The copy names its LEFs by absolute path, because a relative path counts from the DEF's folder. The kit's
@@ -75,21 +76,21 @@ $(RESULTS)/clock_tree.png: $(RESULTS)/clock_tree.csv flow/clock_image.py
 
 # Global routing with repair and antenna diodes
 $(RESULTS)/5_1_grt.hash: FORCE
-	$(call input_hash,flow/route.tcl $(COMMON),$(KIT_VARS) $(ROUTE_ADJUSTMENTS) $(SETUP_MARGIN) $(ROUTE_HOLD_MARGIN) $(THREADS))
+	$(call input_hash,flow/route.tcl flow/macro_edge.tcl $(COMMON),$(KIT_VARS) $(ROUTE_ADJUSTMENTS) $(SETUP_MARGIN) $(ROUTE_HOLD_MARGIN) $(THREADS))
 
 $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(RESULTS)/5_1_grt.hash
 	$(call run_stage,5_1_grt,ROUTE_STEP=global $(OPENROAD) flow/route.tcl)
 
 # Detailed routing
 $(RESULTS)/5_route.hash: FORCE
-	$(call input_hash,flow/route.tcl $(COMMON),$(KIT_VARS) $(ROUTE_END_ITERATION) $(THREADS))
+	$(call input_hash,flow/route.tcl flow/macro_edge.tcl $(COMMON),$(KIT_VARS) $(ROUTE_END_ITERATION) $(THREADS))
 
 $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb $(RESULTS)/5_route.hash
 	$(call run_stage,5_2_route,ROUTE_STEP=detail $(OPENROAD) flow/route.tcl)
 
 # Timing repair on the routed database with extracted parasitics
 $(RESULTS)/5_eco.hash: FORCE
-	$(call input_hash,flow/eco.tcl $(COMMON),$(KIT_VARS) $(ROUTE_END_ITERATION) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(RCX_RULES_MAX) $(RCX_RULES_MIN) $(THREADS))
+	$(call input_hash,flow/eco.tcl flow/macro_edge.tcl $(COMMON),$(KIT_VARS) $(ROUTE_END_ITERATION) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(CLOCK_TRIM_TARGET) $(RCX_RULES_MAX) $(RCX_RULES_MIN) $(THREADS))
 
 $(RESULTS)/5_eco_1.odb: $(RESULTS)/5_route.odb $(RESULTS)/5_eco.hash
 	$(call run_stage,5_3_extract,ECO_STEP=extract ECO_FROM=5_route $(OPENROAD) flow/eco.tcl)
@@ -119,9 +120,22 @@ $(RESULTS)/final.png: $(RESULTS)/6_final.def flow/image.py
 	$(call run_stage,6_3_image,IMAGE_STAGE=6_final klayout -zz -r flow/image.py)
 
 # Abstract, parasitics and SDC
-$(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).sdc $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).spef) &: \
+$(VIEWS)/$(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).spef) &: \
 		$(RESULTS)/6_final.odb flow/views.tcl
 	$(call run_stage,7_1_views,VIEW_STEP=layout $(OPENROAD) flow/views.tcl)
+
+# Constraints of each mode, with the port budgets of the routed tree
+$(VIEWS)/$(DESIGN)_%.sdc: constraints/%.sdc $(VIEWS)/$(DESIGN)_ss.spef
+	$(call run_stage,7_3_sdc_$*,VIEW_STEP=sdc VIEW_MODE=$* $(OPENROAD) flow/views.tcl)
+
+# Layout and netlist as sign-off read them
+$(VIEWS)/$(DESIGN).gds: $(RESULTS)/6_final.gds
+	@mkdir -p $(VIEWS)
+	cp $< $@
+
+$(VIEWS)/$(DESIGN).v: $(RESULTS)/6_final.v
+	@mkdir -p $(VIEWS)
+	cp $< $@
 
 # Liberty, one corner a session
 $(VIEWS)/$(DESIGN)_%.lib: $(VIEWS)/$(DESIGN)_%.spef

@@ -1,6 +1,7 @@
 # Detailed placement with repair
 
 source flow/common.tcl
+source flow/macro_edge.tcl
 load_stage 3_3_scan
 read_constraints
 set_dont_use_cells
@@ -13,6 +14,11 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 # Give each tied input its own tie cell, and repair slew, capacitance and fanout
 repair_tie_fanout sky130_fd_sc_hd__conb_1/LO
 repair_tie_fanout sky130_fd_sc_hd__conb_1/HI
+
+# Bring the ties of macro pins out of the halos next to their pins
+# The placer otherwise took a tie of an outer-edge pin to the first open row it met, up to 1.46 mm away, and the
+# tie net then needed a diode at a pin with no row nearby.
+move_out_of_blockages [macro_ties]
 estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
 

@@ -1,6 +1,7 @@
 # Timing repair on the routed database
 
 source flow/common.tcl
+source flow/macro_edge.tcl
 load_stage $::env(ECO_FROM)
 set block [ord::get_db_block]
 set ::clock_tree_built 1
@@ -12,16 +13,6 @@ set_false_path -from [get_ports {scan_en test_mode}]
 set_dont_use_cells
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
-# Repair antennas, and legalize the diodes again with a wider search if the repair's own placement fails
-# The repair legalizes its diodes within the placer's default 100 rows, and beside crowded macro edges two or
-# three found no site there (DPL-0036), which stopped the stage with the diodes in place but unlegalized.
-proc repair_antennas_placed {args} {
-    if {[catch {repair_antennas {*}$args} message]} {
-        puts "Antenna repair: $message, legalizing with a wider search"
-        detailed_placement -max_displacement {1500 300}
-        check_placement -verbose
-    }
-}
 file mkdir $results/reports $results/eco
 
 # Rename the scan port buffers and their nets without brackets
@@ -74,6 +65,49 @@ set pins_before [dict create]
 foreach net [$block getNets] {
     dict set pins_before [$net getName] [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
 }
+
+# Speed up the latest core clock branches
+# The tree is balanced on placement parasitics, and the routed wires left a few branches of delay cells late
+# (4.10 ns at global route against 3.99 ns at the tree stage). Each sink later than the target takes the first
+# delay or balance cell on its way from the region driver one step faster along the ladder.
+sta::worst_slack_cmd max
+set ladder $::env(CTS_BALANCE_LADDER)
+set trimmed [dict create]
+foreach pin [get_pins -of_objects [all_registers -clock core_clk] -filter "is_clock==1"] {
+    set vertex [lindex [$pin vertices] 0]
+    set latest 0
+    set paths [$vertex path_iterator rise max]
+    while {[$paths has_next]} {
+        set latest [expr {max($latest, [[$paths next] arrival] * 1e9)}]
+    }
+    $paths finish
+    if {$latest <= $::env(CLOCK_TRIM_TARGET)} {
+        continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    for {set depth 0} {$depth < 4 && $iterm ne "NULL"} {incr depth} {
+        set driver [[$iterm getNet] getFirstOutput]
+        if {$driver eq "NULL"} {
+            break
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^clock_(delay|balance)_buffer_} [$inst getName]] && [lsearch $ladder $master] > 0} {
+            dict set trimmed [$inst getName] [lindex $ladder [expr {[lsearch $ladder $master] - 1}]]
+            break
+        }
+        set iterm NULL
+        foreach input [$inst getITerms] {
+            if {[$input isInputSignal] && [[$input getMTerm] getName] in {A CLK}} {
+                set iterm $input
+            }
+        }
+    }
+}
+dict for {name master} $trimmed {
+    replace_cell [get_cells $name] [lindex [get_lib_cells */$master] 0]
+}
+puts "Clock trim: [dict size $trimmed] delay cells one step faster"
 
 # Repair slew, capacitance, setup and hold with the extracted parasitics
 # The global router runs here without the layer adjustments of the routing stage: with the routed wires in place

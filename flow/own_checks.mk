@@ -37,3 +37,9 @@ $(RESULTS)/correlation/func_%.txt: $(RESULTS)/$(CORRELATION_STAGE).odb scripts/t
 
 $(RESULTS)/correlation/shift_%.txt: $(RESULTS)/correlation/func_%.txt
 	CORRELATION_STAGE=$(CORRELATION_STAGE) CORRELATION_CORNER=$* CORRELATION_MODE=shift $(OPENROAD) scripts/timing_correlation.tcl > $(LOGS)/correlation_shift_$*.log 2>&1
+
+# Signal pin table of the placed database
+.PHONY: pin-table
+pin-table: $(RESULTS)/3_1_global_place.odb scripts/pin_table.tcl
+	@mkdir -p $(LOGS)
+	set -o pipefail; $(OPENROAD) scripts/pin_table.tcl 2>&1 | tee $(LOGS)/pin_table.log

@@ -1,6 +1,7 @@
 # Routing
 
 source flow/common.tcl
+source flow/macro_edge.tcl
 set step $::env(ROUTE_STEP)
 if {$step eq "global"} {
     load_stage 4_cts
@@ -16,16 +17,6 @@ set_false_path -from [get_ports {scan_en test_mode}]
 set_dont_use_cells
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
-# Repair antennas, and legalize the diodes again with a wider search if the repair's own placement fails
-# The repair legalizes its diodes within the placer's default 100 rows, and beside crowded macro edges two or
-# three found no site there (DPL-0036), which stopped the stage with the diodes in place but unlegalized.
-proc repair_antennas_placed {args} {
-    if {[catch {repair_antennas {*}$args} message]} {
-        puts "Antenna repair: $message, legalizing with a wider search"
-        detailed_placement -max_displacement {1500 300}
-        check_placement -verbose
-    }
-}
 file mkdir $results/reports
 
 # Leave room on the lower layers for pin access
@@ -83,6 +74,12 @@ if {$step eq "global"} {
     report_worst_slack -min
     repair_design -slew_margin 10 -cap_margin 10
     repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
+
+    # Legalize the resized cells before the antenna repair
+    # The repair's own legalization otherwise met a flip-flop that had grown over its neighbour and left the
+    # overlap in place (DPL-0033).
+    detailed_placement -max_displacement {1500 300}
+    check_placement -verbose
 
     # Protect gates from antenna charge, with layer jumpers first and diodes for the rest
     # Diodes alone took about 7,000 cells at a 30% margin, and with the larger spare set some found no site near

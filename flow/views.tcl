@@ -15,9 +15,6 @@ if {$step eq "layout"} {
     # Write the abstract with the used layers blocked
     write_abstract_lef -bloat_occupied_layers $views/$design.lef
 
-    # Write the constraints as applied to the built tree
-    write_sdc -no_timestamp $views/$design.sdc
-
     # Extract each corner with its own rules
     # Slow timing takes the maximum RC, fast timing the minimum.
     define_process_corner -ext_model_index 0 rules
@@ -25,6 +22,21 @@ if {$step eq "layout"} {
         extract_parasitics -ext_model_file $rules
         write_spef $views/${design}_$corner.spef
     }
+    exit
+}
+
+# Write one mode's constraints with the port budgets resolved
+# The budgets follow the mean clock arrival of the routed tree, which the project's SDC computes from the
+# extracted parasitics, so the written copy holds plain numbers that any timer reads.
+if {$step eq "sdc"} {
+    load_stage 6_final
+    set ::clock_tree_built 1
+    foreach corner {ss ff} {
+        read_spef -corner $corner $views/${design}_$corner.spef
+    }
+    read_sdc constraints/$::env(VIEW_MODE).sdc
+    set_propagated_clock [all_clocks]
+    write_sdc -no_timestamp $views/${design}_$::env(VIEW_MODE).sdc
     exit
 }
 
@@ -40,7 +52,20 @@ foreach macro $::env(SRAM_MACROS) {
 read_db $results/6_final.odb
 set_layers
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+
+# Read the constraints without the input driving cell
+# write_timing_model would count the driver's delay into every input arc, and the chip's own driver comes on top.
+set channel [open constraints/func.sdc]
+set constraints [read $channel]
+close $channel
+set channel [open $views/liberty.sdc w]
+foreach line [split $constraints \n] {
+    if {![string match set_driving_cell* [string trim $line]]} {
+        puts $channel $line
+    }
+}
+close $channel
+read_sdc $views/liberty.sdc
 set_propagated_clock [all_clocks]
 read_spef $views/${design}_$corner.spef
 
