@@ -66,6 +66,75 @@ foreach net [$block getNets] {
     dict set pins_before [$net getName] [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
 }
 
+# Remove the antenna diodes that the routed wires do not need, in the first round
+# The repair at global routing judged estimated wires over five iterations and put up to 57 diodes on one net,
+# where the routed net passes with one (reg_addr[1]: ratio 823 against 2,774 with one diode, 400 with none). Each
+# net keeps its first diode, and every further diode goes if the net still passes without it. The nets are then
+# routed again, and the repair after routing checks them once more. Clock nets keep theirs, because a tree net
+# routed again with its non-default rule beside the repairs was left open (DRT-0206 in a second round).
+set surplus 0
+foreach net [expr {$::env(ECO_FROM) eq "5_route" ? [$block getNets] : {}}] {
+    if {[$net isSpecial] || [$net getSigType] eq "CLOCK" || [$net getNonDefaultRule] ne "NULL"} {
+        continue
+    }
+    set diodes {}
+    foreach iterm [$net getITerms] {
+        if {[string match ANTENNA_* [[$iterm getInst] getName]]} {
+            lappend diodes $iterm
+        }
+    }
+    if {[llength $diodes] < 2} {
+        continue
+    }
+    set extra [lrange $diodes 1 end]
+    foreach iterm $extra {
+        $iterm disconnect
+    }
+    if {[check_antennas -net [$net getName]] > 0} {
+        foreach iterm $extra {
+            $iterm connect $net
+        }
+        foreach iterm $extra {
+            $iterm disconnect
+            if {[check_antennas -net [$net getName]] > 0} {
+                $iterm connect $net
+            }
+        }
+    }
+    foreach iterm $extra {
+        if {[$iterm getNet] eq "NULL"} {
+            odb::dbInst_destroy [$iterm getInst]
+            incr surplus
+        }
+    }
+}
+
+# Number the remaining diodes from zero again
+# The repair names a new diode by the count of diodes in the block, and a name that is already taken crashed it.
+set kept {}
+foreach inst [$block getInsts] {
+    if {[string match ANTENNA_* [$inst getName]]} {
+        lappend kept $inst
+    }
+}
+foreach inst $kept {
+    $inst rename renumbered_[$inst getName]
+}
+set index 0
+foreach inst $kept {
+    $inst rename ANTENNA_$index
+    incr index
+}
+
+# Note the renamed diodes under their new names, so that they count as unchanged cells
+foreach name [dict keys $before ANTENNA_*] {
+    dict unset before $name
+}
+foreach inst $kept {
+    dict set before [$inst getName] [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+}
+puts "Antenna diodes: $surplus removed, [llength $kept] kept"
+
 # Speed up the latest core clock branches
 # The tree is balanced on placement parasitics, and the routed wires left a few branches of delay cells late
 # (4.10 ns at global route against 3.99 ns at the tree stage). Each sink later than the target takes the first
