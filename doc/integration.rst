@@ -2,166 +2,521 @@
 Integration notes
 =================
 
-The PDE is one hard block (``pde_top``) of about 3.15 by 2.10 mm on sky130hd. It sits between the video aligner
-on its south side, the overlay mixer on its west side, the report buffer to the east and the control processor's
-register bus to the north. These notes give what the chip needs to connect it. The ports, registers and resets are
-specified fully in the interface specification.
+The PDE (``pde_top``) is one hard block of 3,252.66 by 2,178.72 um (7.087 mm2) on sky130hd, with about 75,000
+cells and ten SRAM macros. Its video inputs and ``core_clk`` are on the south edge beside the video aligner, the
+overlay stream leaves on the west edge, the tile stream on the east edge, and the register port and the test ports
+are in the northwest corner of the north edge. Signals inside the block use met1 to met4, and met5 carries only its
+supply straps. What the block does at its ports and registers is specified in the interface specification.
+
+Pins
+====
+
+Every signal pin sits on the die edge, on met2 along the south and north edges and on met3 along the west and east
+edges. The pins are placed at the floorplan and again after global placement, next to the logic that they serve,
+and they do not move after that. The table is therefore taken from the database after global placement. A
+position is the centre of the pin shape, counted from the die origin at the southwest corner, as x along the south
+and north edges and as y along the west and east edges. For a bus, the range spans all its bits, and the bits of
+neighbouring buses interleave. The position of every single bit is in the LEF abstract.
+
+.. list-table:: Pin shapes
+   :header-rows: 1
+
+   * - Layer
+     - Edges
+     - Shape (um)
+   * - met2
+     - south, north
+     - 0.14 wide, 0.485 deep (``core_clk`` 0.28 by 2.0)
+   * - met3
+     - west, east
+     - 0.8 deep, 0.3 wide
+
+.. list-table:: Signal pins of ``3_1_global_place.odb`` (made by ``make pin-table`` with ``scripts/pin_table.tcl``)
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Edge
+     - Layer
+     - Position (um)
+     - Clock
+   * - ``core_clk``
+     - input
+     - south
+     - met2
+     - x = 20.01
+     - clock
+   * - ``s_ref_tdata[29:0]``
+     - input
+     - south
+     - met2
+     - x = 381.11 to 1,230.73
+     - core_clk
+   * - ``s_tst_tdata[29:0]``
+     - input
+     - south
+     - met2
+     - x = 508.53 to 1,624.49
+     - core_clk
+   * - ``core_rst_n``
+     - input
+     - south
+     - met2
+     - x = 1,500.75
+     - asynchronous
+   * - ``s_ref_tlast``
+     - input
+     - south
+     - met2
+     - x = 1,618.97
+     - core_clk
+   * - ``s_tst_tvalid``
+     - input
+     - south
+     - met2
+     - x = 1,619.43
+     - core_clk
+   * - ``s_tst_tuser``
+     - input
+     - south
+     - met2
+     - x = 1,619.89
+     - core_clk
+   * - ``s_tst_tready``
+     - output
+     - south
+     - met2
+     - x = 1,620.35
+     - core_clk
+   * - ``s_tst_tlast``
+     - input
+     - south
+     - met2
+     - x = 1,620.81
+     - core_clk
+   * - ``s_ref_tvalid``
+     - input
+     - south
+     - met2
+     - x = 1,624.95
+     - core_clk
+   * - ``s_ref_tuser``
+     - input
+     - south
+     - met2
+     - x = 1,625.41
+     - core_clk
+   * - ``s_ref_tready``
+     - output
+     - south
+     - met2
+     - x = 1,625.87
+     - core_clk
+   * - ``m_ovl_tdata[7:0]``
+     - output
+     - west
+     - met3
+     - y = 1,116.22 to 1,133.22
+     - core_clk
+   * - ``m_ovl_tlast``
+     - output
+     - west
+     - met3
+     - y = 1,133.90
+     - core_clk
+   * - ``m_ovl_tvalid``
+     - output
+     - west
+     - met3
+     - y = 1,134.58
+     - core_clk
+   * - ``m_ovl_tuser``
+     - output
+     - west
+     - met3
+     - y = 1,138.66
+     - core_clk
+   * - ``m_tile_tlast``
+     - output
+     - east
+     - met3
+     - y = 1,341.30
+     - core_clk
+   * - ``m_tile_tdata[31:0]``
+     - output
+     - east
+     - met3
+     - y = 1,341.98 to 1,624.18
+     - core_clk
+   * - ``m_tile_tvalid``
+     - output
+     - east
+     - met3
+     - y = 1,347.42
+     - core_clk
+   * - ``m_tile_tready``
+     - input
+     - east
+     - met3
+     - y = 1,351.50
+     - core_clk
+   * - ``scan_in[7]``
+     - input
+     - north
+     - met2
+     - x = 241.73
+     - ctrl_clk (shift)
+   * - ``scan_in[6:0]``
+     - input
+     - north
+     - met2
+     - x = 242.19 to 244.95
+     - core_clk (shift)
+   * - ``ctrl_clk``
+     - input
+     - north
+     - met2
+     - x = 245.41
+     - clock
+   * - ``reg_wdata[31:0]``
+     - input
+     - north
+     - met2
+     - x = 245.87 to 285.43
+     - ctrl_clk
+   * - ``reg_rdata[31:0]``
+     - output
+     - north
+     - met2
+     - x = 246.33 to 284.97
+     - ctrl_clk
+   * - ``reg_addr[7:0]``
+     - input
+     - north
+     - met2
+     - x = 248.17 to 281.29
+     - ctrl_clk
+   * - ``scan_en``
+     - input
+     - north
+     - met2
+     - x = 248.63
+     - both (static in func)
+   * - ``irq``
+     - output
+     - north
+     - met2
+     - x = 253.23
+     - ctrl_clk
+   * - ``scan_out[7]``
+     - output
+     - north
+     - met2
+     - x = 253.69
+     - ctrl_clk (shift)
+   * - ``scan_out[6:0]``
+     - output
+     - north
+     - met2
+     - x = 254.15 to 283.59
+     - core_clk (shift)
+   * - ``reg_we``
+     - input
+     - north
+     - met2
+     - x = 254.61
+     - ctrl_clk
+   * - ``reg_req``
+     - input
+     - north
+     - met2
+     - x = 258.75
+     - ctrl_clk
+   * - ``reg_ack``
+     - output
+     - north
+     - met2
+     - x = 260.59
+     - ctrl_clk
+   * - ``test_mode``
+     - input
+     - north
+     - met2
+     - x = 265.65
+     - both (static in func)
+   * - ``ctrl_rst_n``
+     - input
+     - north
+     - met2
+     - x = 273.47
+     - asynchronous
 
 Clocks and resets
 =================
 
-``core_clk`` (89.1 MHz, six-fifths of the 74.25 MHz pixel clock) enters at the southwest corner beside the
-aligner. Its insertion delay inside the block is at most 4.0 ns and its skew at most 0.6 ns at the slow corner, to
-match the aligner's launch flops. ``ctrl_clk`` (50 MHz) enters on the north edge and is asynchronous to
-``core_clk``. Both clocks run at 25 MHz in scan shift.
-
-``core_rst_n`` and ``ctrl_rst_n`` are active low, asserted asynchronously and released inside the block through a
-two-flop synchronizer each. They can be applied separately or together. Each must be held for at least 16
-``ctrl_clk`` cycles (320 ns), and both clocks must run while a reset is held. The path from each reset pin to its
-synchronizer is bounded at 11.2 ns. Keep the report buffer on ``core_rst_n`` as well, because a core reset ends a
-record that is being sent without its last word.
-
-``test_mode`` high makes the reset pins drive the block's reset nets directly. Tie ``test_mode`` and ``scan_en``
-low in mission mode.
-
-Port timing
-===========
-
-Budgets are external delays, counted from the mean clock arrival at the block's registers, so the chip's own
-delay outside the block must fit within them. Inputs are characterized with a ``sky130_fd_sc_hd__buf_4`` driver
-and outputs with 10 fF.
+Both clocks are defined at their pins with a 50% duty cycle. The curve macros are read in the half cycle that
+follows the falling edge of ``core_clk`` (5.61 ns at 89.1 MHz), and any duty-cycle error of the clock that you
+deliver comes off that half cycle. ``core_clk`` is six-fifths of the 74.25 MHz HD pixel clock, which lets the
+engine catch up after stalls of the aligner.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 10 40 12 18
 
-   * - Interface
-     - Edge
-     - Ports
+   * - Clock
+     - Pin
+     - Period in ``func``
+     - Period in ``shift``
+     - Setup uncertainty (``func``, ``shift``)
+     - Hold uncertainty
+   * - ``core_clk``
+     - south edge, southwest corner
+     - 11.223 ns (89.1 MHz)
+     - 40.0 ns (25 MHz)
+     - 0.337 ns, 1.2 ns
+     - 0.05 ns
+   * - ``ctrl_clk``
+     - north edge
+     - 20.0 ns (50 MHz), asynchronous to ``core_clk``
+     - 40.0 ns (25 MHz)
+     - 0.6 ns, 1.2 ns
+     - 0.05 ns
+
+The target for the core clock tree is an insertion delay of at most 4.0 ns and a skew of at most 0.6 ns at the
+slow corner, over every register and SRAM clock pin, so that you can balance the aligner's launch flops against
+it. The Liberty model carries the tree's shortest and longest insertion of each clock as clock tree path arcs of
+the clock pin. The tree does not meet this target yet (section Open items).
+
+Both resets are active low, asserted asynchronously and released through a two-flop synchronizer in their own
+domain. They need no timing relation to either clock. Inside the block, the path from each reset pin to its
+synchronizer is bounded at 11.2 ns (one core period), and its hold is not checked.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Domain leaves reset
+     - Minimum assertion
+   * - ``core_rst_n``
+     - at the second rising ``core_clk`` edge after the pin rises
+     - 16 ``ctrl_clk`` cycles (320 ns)
+   * - ``ctrl_rst_n``
+     - at the second rising ``ctrl_clk`` edge after the pin rises
+     - 16 ``ctrl_clk`` cycles (320 ns)
+
+The minimum holds for either reset alone and for both together, and both clocks must run while a reset is asserted.
+What each reset clears and keeps is specified in the interface specification, section Resets. Note that a core
+reset ends a tile record that is being sent without its last word, so reset the report buffer with ``core_rst_n``
+as well. With ``test_mode`` high, the reset pins drive the reset nets directly.
+
+Port budgets
+============
+
+The budgets are the input and output delays of the constraints, the time left outside the block. They are counted
+from the mean clock arrival at the block's registers, so your path from the launching flop outside, or to the
+capturing flop outside, must fit within the budget after the two clock trees are balanced. Every minimum delay is
+0, so the block's hold checks assume an outside path that takes no time. Inputs are characterized with a
+``sky130_fd_sc_hd__buf_4`` driver and outputs with a 10 fF load, and the constraints limit transitions to 1.5 ns.
+
+.. list-table:: Budgets in ``func``
+   :header-rows: 1
+
+   * - Ports
      - Clock
-     - Budget
-   * - Core clock and reset
-     - south
-     - ``core_clk`` (southwest corner), ``core_rst_n``
+     - Input delay
+     - Output delay
+     - Reason
+   * - ``s_ref_*``, ``s_tst_*`` (``tdata``, ``tvalid``, ``tuser``, ``tlast`` in, ``tready`` out)
+     - ``core_clk``
+     - 4.5 ns
+     - 4.5 ns
+     - The aligner stands beside the south pins
+   * - ``m_ovl_*``
+     - ``core_clk``
      -
-     - reset 11.2 ns max
-   * - Reference and test video
-     - south
-     - ``s_ref_*``, ``s_tst_*``
+     - 5.0 ns
+     - The specification's limit for the overlay stream
+   * - ``m_tile_tready`` in, ``m_tile_tdata``, ``m_tile_tvalid``, ``m_tile_tlast`` out
      - ``core_clk``
-     - 4.5 ns in and out
-   * - Overlay
-     - west
-     - ``m_ovl_*``
-     - ``core_clk``
-     - 5.0 ns out
-   * - Tile stream
-     - east
-     - ``m_tile_*``
-     - ``core_clk``
-     - 5.6 ns in and out
-   * - Register port
-     - north
-     - ``reg_*``, ``irq``
+     - 5.6 ns
+     - 5.6 ns
+     - The report buffer is across the die, and the chip's wire to it gets about half the period
+   * - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata`` in, ``reg_ack``, ``reg_rdata``, ``irq`` out
      - ``ctrl_clk``
-     - 8.0 ns in and out
-   * - Control clock and reset
-     - north
-     - ``ctrl_clk``, ``ctrl_rst_n``
+     - 8.0 ns
+     - 8.0 ns
+     - The specification's limit for the register port
+   * - ``scan_in[6:0]``, ``scan_out[6:0]``, ``scan_en``, ``test_mode``
+     - ``core_clk``
+     - 2.806 ns
+     - 2.806 ns
+     - A quarter of the period, the limit for every port without a budget of its own
+   * - ``scan_in[7]``, ``scan_out[7]``, ``scan_en``, ``test_mode``
+     - ``ctrl_clk``
+     - 5.0 ns
+     - 5.0 ns
+     - A quarter of the period, as above
+   * - ``core_rst_n``, ``ctrl_rst_n``
+     - none
+     - 11.2 ns maximum delay inside the block
      -
-     - reset 11.2 ns max
-   * - Test
-     - north
-     - ``test_mode``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
-     - both, in shift
-     - 10.0 ns in shift
+     - Asynchronous, released by the synchronizer of its own domain
 
-Loading curves and committing
-=============================
+``scan_en`` and ``test_mode`` are held at 0 in ``func``. In ``shift`` they are held at 1, every port has 10.0 ns
+in and out (a quarter of the 40 ns period), and the resets keep their 11.2 ns bound. Crossings between
+``core_clk`` and ``ctrl_clk`` are bounded to 11.2 ns inside the block and need nothing from you.
 
-After a core reset the engine is stopped, which is the only state in which the curve macros accept register
-accesses. A typical start-up runs as follows.
+Power
+=====
 
-#. Read CTRL_STATUS until core_in_reset is 0.
-#. For each channel (0 R, 1 G, 2 B) and each of its 256 words, write CURVE_ADDR with the channel and word, then
-   write the curve word to CURVE_DATA. The address does not advance by itself.
-#. Read CTRL_STATUS and check that curve_refused is 0. Reading back through CURVE_DATA is optional.
-#. Write FRAME_SIZE, GAIN and CONTROL (enable 1), then write COMMIT.
-#. Read CTRL_STATUS until commit_busy is 0, and check that commit_refused and size_invalid are 0.
+The supply pins are ``VDD`` and ``VSS``, on met5 only. Each has 79 horizontal straps of 1.6 um from x = 6.56 to
+3,246.10 um at a pitch of 27.145 um, each ``VSS`` strap 3.4 um below its ``VDD`` strap, and two segments of 3.2 um
+of the core ring along the south and north edges. The ``VDD`` ring segments run from x = 6.56 to 3,246.10 um at
+y = 6.32 and 2,169.20 um, and the ``VSS`` ring segments from x = 11.36 to 3,241.30 um at y = 11.12 and 2,164.40 um
+(lower edges). Inside, the grid has met1 rails, met4 straps and a met4 and met5 ring, and the met5 straps join the
+met4 supply pins of every SRAM that they cross.
 
-The engine then waits for the next start of frame. To change the frame size or the gains, write the working
-registers and commit again. The new set applies from the next start of frame, and a frame never mixes two sets.
-Wait for commit_busy to fall before the next commit, because a commit while busy is refused.
+You must join every met5 strap and ring segment at both its west and its east end. The static IR drop analysis
+fed each net 1 um inside both ends of each of them, 162 points a net, at x = 7.56 and 3,245.10 um, and at
+x = 12.36 and 3,240.30 um for the ``VSS`` ring. ``scripts/power_sources.tcl`` writes these points from the
+floorplan into ``signoff/pde.sources.toml`` before every whole sign-off run (``make signoff``). A grid that joins
+fewer ends gives a larger drop than the one analysed.
 
-To change a curve, commit with enable 0. That stops the engine at once, even without incoming video, and
-abandons the current frame. Wait for ENGINE.running to read 0, load the curve and commit with enable 1.
+The block's share of the static IR drop is 3% of each rail at the slow corner (48 mV at 1.60 V), with each SRAM
+taken at 6 mW, measured from the block's own supply pins. The drops of the chip and the block add, so the drop of
+your grid up to these pins must be budgeted at chip level on top of the block's share. The plan expects about
+140 mW (60 mW of it in the SRAMs). On the last final database (flow of commit f738d91), ``signoff run --only
+power,ir`` measured 152.3 mW on the workload and a drop of 9.1 mV (0.57%).
 
-A commit with enable 1 made while the engine runs waits for a start of frame. If the video has stopped, it stays
-pending and a later commit is refused, so the engine can then only be stopped by a core reset.
+Keep-outs
+=========
 
-After a core reset alone, the control registers and the last committed set are kept, but the engine is stopped
-and must be committed again. After a control reset alone, the engine keeps running with its loaded set while the
-working registers return to their reset values, so write them again before the next commit. Curves survive every
-reset while the supply stays up.
+The abstract obstructs nwell, pwell, li1 and met1 to met5 over the whole outline, so no chip wire can cross the
+block on any layer. Only the pin shapes can be connected. The obstruction also covers the band between the die
+edge and the ends of the supply pins (6.56 um, and 11.36 um for the ``VSS`` ring), which the joins of section
+Power must reach. The core is inset from the die edge by 16.56 um on the west and east and 16.32 um on the south
+and north, and that margin holds the core ring and the pins. The abstract adds no halo outside the outline, so
+the spacing between the block and its neighbours is set at chip level.
 
-For interrupts, set IRQ_ENABLE (one bit per STATUS flag), read STATUS when ``irq`` is high, and write 1 to the
-bits that were read to clear them. FRAME_COUNT and the error counts are cleared only by core reset.
+Scan
+====
 
-Neighbours
-==========
+Every flip-flop is a scan flip-flop in one of eight chains. Chains 0 to 6 shift on ``core_clk`` and chain 7 on
+``ctrl_clk``. No chain crosses a clock domain, and none needs a lockup latch. To shift, set ``scan_en`` and
+``test_mode`` to 1 and run both clocks at 25 MHz. The clock gates take their test enable from ``scan_en``, so
+every gated register shifts. Hold both reset pins high while you shift, because ``test_mode`` connects them
+straight to the reset nets. In mission mode, tie ``scan_en`` and ``test_mode`` to 0.
 
-.. list-table::
+.. list-table:: Chains of the last final netlist (flow of commit f738d91, ``make scan-flush``)
    :header-rows: 1
-   :widths: 18 82
 
-   * - Neighbour
-     - What the block needs
-   * - Video aligner
-     - Aligned reference and test beats, one pair per cycle at most, with ``tuser`` on the first pixel of a frame
-       and ``tlast`` on the last pixel of a line. Frames of 64 to 1920 pixels by 64 to 2048 lines, multiples of 8,
-       as committed. No blanking is needed between frames of any sizes. The block never stalls the streams, and
-       ``tready`` is low only during core reset, when beats are lost
-   * - Overlay mixer
-     - Takes every code. The code of a pair appears 19 ``core_clk`` cycles after the pair's transfer, within the
-       mixer's fixed 22-cycle video delay, with ``tuser`` and ``tlast`` marking frame and line
-   * - Report buffer
-     - An AXI4-Stream receiver for 32-bit words with ``tlast`` on the last word of each record (2 words for a
-       band tile, 3 for a ΔE tile). A 1920x1080 frame gives 4,590 words in about 2.07 million cycles. When
-       ``m_tile_tready`` stays low long enough to fill the 16-word queue, records are dropped whole and counted
-   * - Control processor
-     - A four-phase request/acknowledge master on ``ctrl_clk`` (8-bit word address, 32-bit data) and an ``irq``
-       input. Control registers answer in one cycle, core registers in at most 13 cycles, and core registers wait
-       while the core is in reset
-   * - Chip power grid
-     - About 140 mW at 1.60 V (60 mW in the ten SRAMs). The block's 3% static drop (48 mV per rail at the slow
-       corner) is measured from its own power pins, so the chip grid's drop up to those pins must be budgeted
-       apart. Signals use met1 to met4, and met5 over the block carries its power straps only
-   * - Test controller
-     - Eight scan chains at 25 MHz, seven on ``core_clk`` and one on ``ctrl_clk``, with ``scan_en`` and
-       ``test_mode`` held high in shift
+   * - Chain
+     - Input
+     - Output
+     - Clock
+     - Flip-flops
+   * - 0
+     - ``scan_in[0]``
+     - ``scan_out[0]``
+     - ``core_clk``
+     - 1,574
+   * - 1 to 6
+     - ``scan_in[1]`` to ``scan_in[6]``
+     - ``scan_out[1]`` to ``scan_out[6]``
+     - ``core_clk``
+     - 1,575 each
+   * - 7
+     - ``scan_in[7]``
+     - ``scan_out[7]``
+     - ``ctrl_clk``
+     - 211
+
+The chains are stitched by location after global placement and hold the spare flip-flops too, and their lengths
+change with the spare population. The placement of the current flow gives 1,587 or 1,588 flip-flops on each core chain
+and 211 on chain 7. Take the lengths for your test program from the netlist that you receive, as ``make
+scan-flush`` prints them. The constraints time two modes, ``func`` and ``shift``. Capture with ``scan_en`` low and
+``test_mode`` high is not a mode of its own.
 
 Hand-off views
 ==============
 
-``make views`` builds the views from the final routed database. The stages from clock tree onwards have no
-script yet, so no view has been built.
+``make views`` builds the views from the final routed database (``build/pde/6_final.odb``) into
+``build/pde/views/``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 84
 
    * - View
+     - Files
      - Content
    * - GDS
-     - Layout of the block, merged with the cell and SRAM layouts
+     - ``pde.gds``
+     - Layout of the block with the cell and SRAM layouts merged and metal fill in place
    * - LEF
-     - Abstract with the outline, pin shapes on their edges, power pins and the obstructions on met1 to met5
+     - ``pde.lef``
+     - Abstract with the outline, the signal pins, the met5 supply pins and the obstructions of section
+       Keep-outs
    * - Liberty
-     - Timing model of the block at the slow (ss, 1.60 V, 100 C) and fast (ff, 1.95 V, -40 C) corners. Paths
-       through the SRAMs rest on a typical-corner macro model and are estimates
+     - ``pde_ss.lib``, ``pde_tt.lib``, ``pde_ff.lib``
+     - Timing model at ss (100 C, 1.60 V), tt (25 C, 1.80 V) and ff (-40 C, 1.95 V) in ``func``, from the
+       extracted parasitics of its corner
    * - Netlist
-     - Verilog of the routed block with its scan chains and spare cells
+     - ``pde.v``
+     - Verilog of the final database, with its scan chains and spare cells
    * - SPEF
-     - Extracted parasitics of the routed block for each corner
+     - ``pde_ss.spef``, ``pde_tt.spef``, ``pde_ff.spef``
+     - Parasitics extracted with the maximum, nominal and minimum RC rules
    * - SDC
-     - Constraints of the ``func`` and ``shift`` modes, with the port budgets above
+     - ``pde_func.sdc``, ``pde_shift.sdc``
+     - Constraints of ``func`` and ``shift`` as applied to the built tree, with the port budgets resolved to
+       numbers
+
+The Liberty models are written without the input driving cell, so their input arcs do not hold the delay of the
+``buf_4`` of the constraints, and your own driver comes on top. The SRAMs have a typical-corner timing model only,
+which the constraints derate by 10%, so every arc through a macro is an estimate. The mode files are written from the project's constraints after the
+extracted parasitics are read, so their budgets follow the routed tree's mean clock arrival and read in any timer.
+The views are only as good as the database that they come from, which is not signed off yet (section
+Open items).
+
+Revision A1
+===========
+
+A1 is the second stepping. Change 1 rounds the overlay code to nearest, and change 2 adds the flag
+``sum_saturated`` in STATUS bit 4 (interface specification, section Revision A1). A1 has the ports of A0. It is a
+metal-only change, so every layer below mcon matches A0, and no cell is added or moved. Each change uses at most
+30 spare gates.
+
+A1 is taken from the signed-off A0 database (``build/pde/6_final.odb``) by ``make eco-a1``, which connects spare
+cells by the gate patches of the chosen changes in ``eco/`` (``flow/eco_a1.tcl``), checks that every instance keeps
+its master and place, reroutes only the changed nets on met1 to met4 with the pin access of A0, and fills metal
+again. ``A1_CHANGES=2`` leaves change 1 out, because the rounding waits for the customer's correlation against its
+reference software, and ``make eco-a1-c2`` builds that variant beside the full A1. ``make a1-xor`` compares the GDS
+of A1 with that of A0 on every layer below mcon (``scripts/gds_xor.py``) and passes only when the XOR is empty.
+``make a1-synth`` builds the A1 netlist from the frozen RTL and the RTL patches in ``eco/`` with the same
+``A1_CHANGES``, and the ECO result must be proved equivalent to it. A1 is signed off with its own configuration,
+``signoff/pde_a1.toml``, which takes the limits of A0 and holds A1 to the ports, pins, outline, placement, clock
+tree, base layers and met5 of A0.
+
+Open items
+==========
+
+The block is not signed off. The items below bear on integration. Each stands in ``signoff/pending`` (key in
+parentheses) or in the README until it is closed.
+
+- The flow of the current pass stops in global routing (``grt_antenna``). No routed database of the new clock
+  tree exists, so its routed insertion and skew, clock pin slew, setup, hold and electrical limits are unmeasured.
+- Core clock insertion and skew at ss are 6.20 ns and 1.20 ns on the last final database (flow of commit
+  f738d91), against 4.0 ns and 0.6 ns. The new tree gives 3.99 ns and 0.38 ns at the clock tree stage with
+  placement parasitics (``clock_insertion``).
+- Setup misses by 1.48 ns at ss on 14 endpoints in ``func`` on the last final database. Hold is met at every
+  corner (``pde:slack``).
+- Clock pin slew is 316 ps at tt against 150 ps on 201 of 11,235 pins (``pde:clocks``).
+- There are 17 slew and 10 capacitance misses at ss, worst at the port-1 data outputs of the curve macros (84 fF
+  against 27.6 fF) (``pde:electrical``).
+- Spare cells are 3.29% of the final cell area of the last final database, with 28 tree and repair cells beyond
+  100 um. The current pass places 5.27% of the placed cell area, not yet measured on a final database
+  (``spare_share``).
+- The feed points of the static drop assume that your grid joins every met5 strap at both the west and the east
+  edge.
+- The scan flush check traces the netlist and simulates no timing.
+- Revision A1: the ECO run on the final A0 database (``make eco-a1``), its XOR (``make a1-xor``) and the sign-off
+  of A1 have not been made. The ECO engine and the XOR script passed a probe patch on the previous A0 layout.

@@ -666,7 +666,10 @@ write data bit 4. Set wins over clear, as for the other flags. The flag takes a 
 ``core_clk`` tree. That cell has no reset, so the synchronized core reset gates its input. The read path ORs
 ``sum_saturated`` into bit 4 of the holding register's input when the held address is STATUS, and ``irq_level``
 takes ``sum_saturated & irq_enable[4]`` as a fifth term. Counted in 2-input cells, change 2 needs 9 gates and the
-flip-flop.
+flip-flop. The pulse travels about 1.2 mm from ``u_pool`` to the register block, and on spare cells alone that
+wire broke the antenna rule at the OR2 input (met3 side-area ratio 2,541 against 400) and the slew limit, so it
+is relayed by five spare AND2 with both inputs tied together. Four of them, and the flag, take the spare diode
+of their cluster at their input. The change takes 20 spare cells in all.
 
 .. list-table::
    :header-rows: 1
@@ -683,7 +686,9 @@ flip-flop.
    * - Interrupt
      - AND2 with ``irq_enable[4]``, OR2 into ``irq_level``
    * - Flag
-     - one spare ``sdfxtp_1`` on the ``core_clk`` tree
+     - one spare ``sdfxtp_1`` on the ``core_clk`` tree, with its cluster's diode
+   * - Relay of ``acc_saturated``
+     - five AND2, four with their cluster's diode
 
 Building A1
 -----------
@@ -694,6 +699,13 @@ Building A1
 variant into ``build/pde_a1_c2`` beside the full A1. Each step reruns only when the content of its inputs
 changes, and neither touches the A0 RTL or its build. ``design_a1.json`` names the patched copy, so ``make
 a1-rtl`` must run before a sign-off run of A1 reads it.
+
+``make eco-a1`` applies the gate patches ``eco/change1_rounding.eco`` and ``eco/change2_saturation.eco`` of the
+chosen changes to the final A0 database with ``flow/eco_a1.tcl`` and streams the A1 GDS into ``build/pde_a1``.
+A patch names A0 nets by a pin of the A0 database (``@INSTANCE/PIN``), never by a repair cell, so it stays valid
+when A0 is routed again. ``make a1-xor`` compares the two GDS files below mcon, and ``make signoff-a1`` runs the
+whole sign-off of ``signoff/pde_a1.toml`` and then the XOR. ``design_a1_c2.json`` describes the variant with change
+2 alone, which ``make signoff-a1 A1_CHANGES=2 RESULTS_A1=build/pde_a1_c2`` judges.
 
 Status of the figures
 =====================

@@ -1,4 +1,4 @@
-# Revision A1 RTL and synthesis
+# Revision A1 RTL, synthesis and layout
 
 # Changes of A1 (1 rounds the overlay code, 2 adds the sum saturation flag)
 # Set A1_CHANGES = 2 to build A1 without the rounding. The copy and its netlist are made again when the set changes.
@@ -40,3 +40,71 @@ $(RESULTS_A1)/1_synth.hash: $(RESULTS_A1)/rtl.done FORCE
 $(RESULTS_A1)/1_synth.v: LOGS = $(abspath $(RESULTS_A1))/logs
 $(RESULTS_A1)/1_synth.v: $(RESULTS_A1)/1_synth.hash
 	$(call run_stage,1_synth,cd $(RESULTS_A1) && RESULTS=$(abspath $(RESULTS_A1)) yosys -c $(abspath flow/synth.tcl))
+
+# Revision A1 layout
+
+# Gate patches of the chosen changes, applied to the final A0 database
+ECO_START ?= $(RESULTS)/6_final.odb
+A0_GDS ?= $(RESULTS)/6_final.gds
+A1_GATE_PATCHES = $(foreach change,$(A1_CHANGES),$(wildcard eco/change$(change)_*.eco))
+
+.PHONY: eco-a1 eco-a1-c2 a1-xor a1-c2-xor
+
+eco-a1: $(RESULTS_A1)/6_final.gds $(RESULTS_A1)/6_final.v
+a1-xor: $(RESULTS_A1)/reports/gds_xor.rpt
+
+# Build the variant with change 2 alone beside the full A1
+eco-a1-c2:
+	$(MAKE) --no-print-directory eco-a1 A1_CHANGES=2 RESULTS_A1=$(RESULTS_A1)_c2
+
+a1-c2-xor:
+	$(MAKE) --no-print-directory a1-xor A1_CHANGES=2 RESULTS_A1=$(RESULTS_A1)_c2
+
+# Join the patches of the chosen changes in their order
+$(RESULTS_A1)/eco.hash: FORCE
+	@test -n "$(strip $(A1_CHANGES))" || { echo "[a1] A1_CHANGES is empty"; exit 1; }
+	@test $(words $(A1_GATE_PATCHES)) -eq $(words $(A1_CHANGES)) || { echo "[a1] no gate patch for some of: $(A1_CHANGES)"; exit 1; }
+	$(call input_hash,flow/eco_a1.tcl $(COMMON) $(FILL_RULES) $(A1_GATE_PATCHES),$(KIT_VARS) $(A1_CHANGES) $(ROUTE_END_ITERATION) $(THREADS))
+
+$(RESULTS_A1)/a1.eco: $(RESULTS_A1)/eco.hash
+	cat $(A1_GATE_PATCHES) > $@
+
+# Connect the spare cells and route the changed nets on the A0 database
+# LOGS is private here, so that a rebuild of the A0 database as a prerequisite keeps its logs in the A0 folder.
+$(RESULTS_A1)/6_final.odb $(RESULTS_A1)/6_final.def $(RESULTS_A1)/6_final.v: private LOGS = $(abspath $(RESULTS_A1))/logs
+$(RESULTS_A1)/6_final.odb $(RESULTS_A1)/6_final.def $(RESULTS_A1)/6_final.v &: $(ECO_START) $(RESULTS_A1)/a1.eco
+	$(call run_stage,8_1_eco_a1,RESULTS=$(RESULTS_A1) ECO_START=$(ECO_START) ECO_PATCH=$(RESULTS_A1)/a1.eco $(OPENROAD) flow/eco_a1.tcl)
+
+# Stream the A1 GDS as A0's is streamed
+$(RESULTS_A1)/6_final.gds: private LOGS = $(abspath $(RESULTS_A1))/logs
+$(RESULTS_A1)/6_final.gds: $(RESULTS_A1)/6_final.def $(KLAYOUT_TECH)
+	$(call run_stage,8_2_gds_a1,klayout -zz -rd design_name=$(TOP) -rd in_def=$< \
+		-rd in_files="$(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(macro).gds)" \
+		-rd seal_file="" -rd out_file=$@ -rd tech_file=$(KLAYOUT_TECH) -rd layer_map="" \
+		-r $(FLOW_HOME)/util/def2stream.py)
+
+# XOR the A1 GDS with A0's below mcon
+# The report is kept whatever the outcome, and becomes the target only when the XOR passes.
+$(RESULTS_A1)/reports/gds_xor.rpt: $(A0_GDS) $(RESULTS_A1)/6_final.gds scripts/gds_xor.py
+	@mkdir -p $(dir $@)
+	@echo "[8_3_gds_xor] started"
+	@start=$$(date +%s); python3 scripts/gds_xor.py --threads $(THREADS) $(A0_GDS) $(RESULTS_A1)/6_final.gds \
+		> $(RESULTS_A1)/reports/gds_xor.log 2>&1 || { tail -n 40 $(RESULTS_A1)/reports/gds_xor.log; \
+		echo "[8_3_gds_xor] failed, report in $(RESULTS_A1)/reports/gds_xor.log"; exit 1; }; \
+		echo "[8_3_gds_xor] done in $$(( $$(date +%s) - start )) s"
+	@cp $(RESULTS_A1)/reports/gds_xor.log $@
+
+# Whole sign-off of A1, with the XOR below mcon
+# The variant with change 2 alone has its own design file, whose bench leaves the rounding out.
+A1_DESIGN = $(if $(filter 1,$(A1_CHANGES)),design_a1.json,design_a1_c2.json)
+
+.PHONY: signoff-a1
+signoff-a1: $(RESULTS_A1)/6_final.odb $(RESULTS_A1)/6_final.gds $(RESULTS_A1)/6_final.v $(RESULTS_A1)/1_synth.v $(SOURCES_TOML)
+	@mkdir -p $(RESULTS_A1)/logs
+	@start=$$(date +%s); \
+		( set -o pipefail; signoff run signoff/$(DESIGN)_a1.toml -D results=$(RESULTS) -D a1=$(RESULTS_A1) \
+			-D design=$(A1_DESIGN) --record --out $(RESULTS_A1)/signoff -j $(SIGNOFF_JOBS) 2>&1 | tee $(RESULTS_A1)/logs/signoff.log ); \
+		grep -q '^SIGNOFF PASS' $(RESULTS_A1)/logs/signoff.log && result=pass || result=FAIL; \
+		printf 'signoff run of A1 (%s): %s in %d s\n' "$(A1_CHANGES)" $$result $$(( $$(date +%s) - start )) | tee $(RESULTS_A1)/signoff_time.txt
+	$(MAKE) --no-print-directory a1-xor A1_CHANGES="$(A1_CHANGES)" RESULTS_A1=$(RESULTS_A1)
+	@grep -q ': pass in' $(RESULTS_A1)/signoff_time.txt

@@ -97,9 +97,18 @@ $(RESULTS)/5_eco_1.odb: $(RESULTS)/5_route.odb $(RESULTS)/5_eco.hash
 	$(call run_stage,5_4_eco,ECO_STEP=repair ECO_FROM=5_route ECO_TO=5_eco_1 $(OPENROAD) flow/eco.tcl)
 
 # A second round on the repaired wires, because the first round's routes change the parasitics it repaired with
+# On the H-tree of this flow the second round stops in detailed routing (DRT-0206, pins of H-tree nets not
+# visited), so the final database takes the first round's result until that is mended. Set ECO_ROUNDS = 2 to run
+# it. The setting is not part of the stage hash: after a change, remove 5_eco.odb.
+ECO_ROUNDS = 1
+
 $(RESULTS)/5_eco.odb: $(RESULTS)/5_eco_1.odb
+ifeq ($(ECO_ROUNDS),2)
 	$(call run_stage,5_5_extract,ECO_STEP=extract ECO_FROM=5_eco_1 $(OPENROAD) flow/eco.tcl)
 	$(call run_stage,5_6_eco,ECO_STEP=repair ECO_FROM=5_eco_1 ECO_TO=5_eco $(OPENROAD) flow/eco.tcl)
+else
+	cp $< $@
+endif
 
 # Fillers, metal fill, netlist and DEF
 $(RESULTS)/6_final.hash: FORCE

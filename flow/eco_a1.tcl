@@ -6,14 +6,251 @@ proc progress {message} {
     puts [format "ECO A1 %5d s: %s" [expr {[clock seconds] - $::start_time}] $message]
 }
 
-# Load the frozen A0 database
+# Hold every pin that A0 reaches to the via that A0 put there
+# The router may reach a pin through any of its access points, and a via at another point moves its li1 pad, which
+# can then reach past the cell's own li1, a change below mcon. A copy of the start database therefore gives each
+# cell a pin access class of its own kind, in which every pin has only the via points of A0, or the point that most
+# cells of the class use for a pin that A0 leaves open. The Tcl interface of odb cannot create access points (its
+# dispatcher refuses their uint32_t class index), so a Python session of the tool writes that copy.
+set access_script {
+import collections
+import sys
+import time
+
+import odb
+
+source, target = sys.argv[1:3]
+start = time.time()
+db = odb.dbDatabase.create()
+odb.read_db(db, source)
+block = db.getChip().getBlock()
+tech = db.getTech()
+li1 = tech.findLayer("li1")
+print(f"ECO A1 access: read {source} in {time.time() - start:.0f} s", flush=True)
+
+# Take the via that the router uses by default above each metal layer
+upper_via = {"met1": tech.findVia("M1M2_PR"), "met2": tech.findVia("M2M3_PR"), "met3": tech.findVia("M3M4_PR")}
+
+# Collect the li1 boxes of each pin of a cell in its own coordinates
+pin_boxes = {}
+
+
+def signal_pins(master):
+    if master.getName() not in pin_boxes:
+        pins = []
+        for mterm in master.getMTerms():
+            if mterm.getSigType() in ("POWER", "GROUND"):
+                continue
+            for mpin in mterm.getMPins():
+                boxes = [(box.xMin(), box.yMin(), box.xMax(), box.yMax()) for box in mpin.getGeometry()
+                         if box.getTechLayer() == li1]
+                pins.append((mterm.getName(), mpin, boxes))
+        pin_boxes[master.getName()] = pins
+    return pin_boxes[master.getName()]
+
+
+# List the li1 and metal 1 boxes of a pin in its cell's coordinates
+# Closed points on each box keep the router from finding a pin in a window that holds none of its open points
+# (DRT-1231), as it can when it meets the pin through a metal 1 wire.
+def shapes(mpin):
+    return [(box.xMin(), box.yMin(), box.xMax(), box.yMax()) for box in mpin.getGeometry()
+            if box.getTechLayer() is not None and box.getTechLayer().getName() in ("li1", "met1")]
+
+
+# Map a point of the layout into a cell's own coordinates
+def local(inst, x, y):
+    ox, oy = inst.getOrigin()
+    orient = inst.getOrient()
+    if orient == "R0":
+        return x - ox, y - oy
+    if orient == "MX":
+        return x - ox, oy - y
+    if orient == "MY":
+        return ox - x, y - oy
+    if orient == "R180":
+        return ox - x, oy - y
+    return None
+
+
+# Map a point of a cell into the layout, relative to the cell's location
+def global_point(inst, x, y):
+    ox, oy = inst.getOrigin()
+    lx, ly = inst.getLocation()
+    orient = inst.getOrient()
+    sx = -1 if orient in ("MY", "R180") else 1
+    sy = -1 if orient in ("MX", "R180") else 1
+    return ox + sx * x - lx, oy + sy * y - ly
+
+
+# List the mcon vias of a net, with their points
+def mcon_vias(wire):
+    vias = []
+    decoder = odb.dbWireDecoder()
+    decoder.begin(wire)
+    point = None
+    while True:
+        op = decoder.next()
+        if op == odb.dbWireDecoder.END_DECODE:
+            break
+        if op in (odb.dbWireDecoder.POINT, odb.dbWireDecoder.POINT_EXT):
+            point = decoder.getPoint()
+        elif op == odb.dbWireDecoder.TECH_VIA:
+            via = decoder.getTechVia()
+            if via.getBottomLayer() == li1:
+                vias.append((point[0], point[1], via))
+    return vias
+
+
+# Find the pin under each mcon via of A0
+held = collections.defaultdict(lambda: collections.defaultdict(list))
+stray = 0
+for net in block.getNets():
+    wire = net.getWire()
+    if wire is None:
+        continue
+    iterms = [iterm for iterm in net.getITerms() if iterm.getInst().getMaster().isCore()]
+    for x, y, via in mcon_vias(wire):
+        found = False
+        for iterm in iterms:
+            inst = iterm.getInst()
+            point = local(inst, x, y)
+            if point is None:
+                continue
+            for name, mpin, boxes in signal_pins(inst.getMaster()):
+                if name != iterm.getMTerm().getName():
+                    continue
+                if any(x1 <= point[0] <= x2 and y1 <= point[1] <= y2 for x1, y1, x2, y2 in boxes):
+                    lx, ly = inst.getLocation()
+                    entry = (x - lx, y - ly, via.getName())
+                    if entry not in held[inst.getName()][mpin.getId()]:
+                        held[inst.getName()][mpin.getId()].append(entry)
+                    found = True
+                    break
+            if found:
+                break
+        if not found:
+            stray += 1
+print(f"ECO A1 access: {sum(len(pins) for pins in held.values())} pins of {len(held)} cells have mcon vias of A0, "
+      f"{stray} vias lie on no pin of their net ({time.time() - start:.0f} s)", flush=True)
+
+# Take the via that most cells of one class use on a pin as the access of that pin where A0 has none
+usage = collections.defaultdict(collections.Counter)
+for inst_name, pins in held.items():
+    inst = block.findInst(inst_name)
+    for mpin_id, entries in pins.items():
+        usage[(inst.getMaster().getName(), inst.getPinAccessIdx(), mpin_id)][entries[0]] += 1
+
+# Give each held cell a class of its own kind whose every pin has only the access that A0 used
+# The new classes are numbered from 1000, well above those of the router's pin access step, because neither
+# interface can read how many classes a pin has, and a shared number would add the class's own points.
+classes = {}
+next_index = collections.defaultdict(lambda: 1000)
+skipped = collections.Counter()
+points = 0
+closed = 0
+copied = 0
+members = collections.defaultdict(list)
+for inst in block.getInsts():
+    master = inst.getMaster()
+    if not master.isCore() or not signal_pins(master):
+        continue
+    pins = held.get(inst.getName(), {})
+    choice = []
+    for name, mpin, boxes in signal_pins(master):
+        iterm = inst.findITerm(name)
+        siblings = [other.getId() for other in mpin.getMTerm().getMPins() if other.getId() in pins]
+        if mpin.getId() in pins:
+            choice.append((mpin, tuple(pins[mpin.getId()])))
+            continue
+
+        # Give a second shape of a pin that A0 reaches elsewhere a point without access
+        x1, y1, x2, y2 = boxes[0] if boxes else (0, 0, 0, 0)
+        closed_point = ((global_point(inst, (x1 + x2) // 2, (y1 + y2) // 2), None),)
+        if siblings:
+            choice.append((mpin, closed_point))
+            continue
+
+        # Keep the access points above li1 of a pin that A0 reaches in metal 1, and close its li1 points
+        wired = iterm.getNet() is not None and iterm.getNet().getWire() is not None
+        upper = [point for point in iterm.getPrefAccessPoints() if point.getLayer() != li1]
+        if wired and upper:
+            own = [point for point in upper if point.getMPin().getId() == mpin.getId()]
+            spread = tuple((global_point(inst, (x1 + x2) // 2, (y1 + y2) // 2), None)
+                           for x1, y1, x2, y2 in shapes(mpin))
+            choice.append((mpin, tuple(("copy", point.getId()) for point in own) + spread))
+            continue
+
+        # Take the via that most cells of the class use on an open pin
+        common = usage.get((master.getName(), inst.getPinAccessIdx(), mpin.getId()))
+        if common:
+            choice.append((mpin, (common.most_common(1)[0][0],)))
+            continue
+        if iterm.getNet() is None:
+            choice.append((mpin, closed_point))
+            continue
+        choice = None
+        break
+    if choice is None:
+        skipped[master.getName()] += 1
+        continue
+    key = (master.getName(), inst.getPinAccessIdx(), tuple((mpin.getId(), entries) for mpin, entries in choice))
+    if key not in classes:
+        index = next_index[master.getName()]
+        next_index[master.getName()] += 1
+        preferred = {}
+        for mpin, entries in choice:
+            for entry in entries:
+                point = odb.dbAccessPoint.create(block, mpin, index)
+                point.setLayer(li1)
+                if entry[-1] is None:
+                    point.setPoint(odb.Point(*entry[0]))
+                    closed += 1
+                elif entry[0] == "copy":
+                    original = odb.dbAccessPoint.getAccessPoint(block, entry[1])
+                    point.setPoint(odb.Point(*original.getPoint()))
+                    point.setLayer(original.getLayer())
+                    for direction in ("NORTH", "SOUTH", "EAST", "WEST", "UP", "DOWN"):
+                        if original.hasAccess(direction):
+                            point.setAccess(True, direction)
+                    if original.hasAccess("UP"):
+                        point.addTechVia(1, upper_via[original.getLayer().getName()])
+                    copied += 1
+                else:
+                    point.setPoint(odb.Point(entry[0], entry[1]))
+                    point.setAccess(True, "UP")
+                    point.addTechVia(1, tech.findVia(entry[2]))
+                preferred.setdefault(mpin.getId(), point)
+                points += 1
+        classes[key] = (index, preferred)
+    index, preferred = classes[key]
+    members[key].append(inst.getName())
+    inst.setPinAccessIdx(index)
+    for mpin, entries in choice:
+        inst.findITerm(mpin.getMTerm().getName()).setAccessPoint(mpin, preferred[mpin.getId()])
+print(f"ECO A1 access: {sum(len(cells) for cells in members.values())} cells in {len(classes)} classes with "
+      f"{points} access points ({closed} closed, {copied} above li1), {sum(skipped.values())} cells left as they "
+      f"were ({time.time() - start:.0f} s)", flush=True)
+for name, count in skipped.most_common(10):
+    print(f"ECO A1 access:   left {count} {name}, a pin of which A0 reaches in no cell of its class")
+
+odb.write_db(db, target)
+print(f"ECO A1 access: wrote {target} in {time.time() - start:.0f} s", flush=True)
+}
+file mkdir $results
+set channel [open $results/eco_a1_access.py w]
+puts -nonewline $channel $access_script
+close $channel
+exec openroad -no_init -no_splash -exit -python $results/eco_a1_access.py $::env(ECO_START) $results/eco_a1_start.odb \
+    >@ stdout 2>@ stderr
+
+# Load the frozen A0 database with the held pins
 read_libraries
-read_db $::env(ECO_START)
+read_db $results/eco_a1_start.odb
 set_layers
 set block [ord::get_db_block]
 set db [ord::get_db]
 file mkdir $results/reports
-progress "read $::env(ECO_START)"
+progress "read $::env(ECO_START) with the pins held"
 
 # Note the master, place, orientation and status of every cell, fillers and taps included
 proc cell_places {} {
@@ -50,9 +287,22 @@ proc check_cells_unchanged {before when} {
     progress "[dict size $after] cells, each as in A0 $when"
 }
 set places_before [cell_places]
+
+# Note the pins of every net
+# A net is changed when its set of pins changes, which a count alone misses where a patch swaps one driver for another.
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    foreach bterm [$net getBTerms] {
+        lappend pins [$bterm getName]
+    }
+    return [lsort $pins]
+}
 set pins_before [dict create]
 foreach net [$block getNets] {
-    dict set pins_before [$net getName] [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+    dict set pins_before [$net getName] [net_pins $net]
 }
 
 # Track the connection changes for the incremental global route
@@ -60,14 +310,18 @@ global_route -start_incremental
 
 # Read the patch
 # Each line is a Tcl list, and # starts a comment line:
-#   change NAME                      the gates below belong to this change
-#   gate NAME TYPE {PIN NET ...}     a free spare cell of master TYPE, or the spare cell named TYPE
-#   tap INSTANCE PIN NET             move a pin of an existing cell to NET
-#   cut INSTANCE PIN                 leave an output pin of an existing cell open
+#   change NAME                            the gates below belong to this change
+#   gate NAME TYPE {PIN NET ...} ?NEAR?    a free spare cell of master TYPE, the nearest free spare cell whose name
+#                                          matches the pattern TYPE, or the spare cell named TYPE, taken nearest to
+#                                          the pins of its nets, or to the mean place of the cells listed in NEAR
+#                                          (list a cell more than once to weight it)
+#   tap INSTANCE PIN NET                   move a pin of an existing cell to NET
+#   cut INSTANCE PIN                       leave an output pin of an existing cell open
+#   clock NAME INSTANCE                    the flip-flop of gate NAME and INSTANCE share an ungated clock
 # A net that A0 lacks is created. A new net given to a pin that already drives a net (the Q of a spare flip-flop,
-# which feeds its scan chain) stands for that net.
+# which feeds its scan chain) stands for that net. A net written @INSTANCE/PIN is the net on that pin in A0.
 set patch {}
-set widths [dict create change 1 gate 3 tap 3 cut 2]
+set widths [dict create change 1 gate {3 4} tap 3 cut 2 clock 2]
 set channel [open $::env(ECO_PATCH)]
 set line_number 0
 while {[gets $channel line] >= 0} {
@@ -80,13 +334,92 @@ while {[gets $channel line] >= 0} {
         error "patch line $line_number is not a Tcl list: $line"
     }
     set keyword [lindex $line 0]
-    if {![dict exists $widths $keyword] || [llength $line] != [dict get $widths $keyword] + 1} {
-        error "patch line $line_number is not a change, gate, tap or cut line: $line"
+    if {![dict exists $widths $keyword] || [llength $line] - 1 ni [dict get $widths $keyword]} {
+        error "patch line $line_number is not a change, gate, tap, cut or clock line: $line"
     }
     lappend patch [list $line_number {*}$line]
 }
 close $channel
 progress "read [llength $patch] patch lines from $::env(ECO_PATCH)"
+
+# Find a cell by its netlist name
+# The database escapes the brackets of a bus bit in a cell name (u_diff/code\[0\]$_SDFF_PP1_), and a patch may
+# leave them bare.
+proc find_instance {name} {
+    set inst [$::block findInst $name]
+    if {$inst eq "NULL"} {
+        set inst [$::block findInst [string map {\[ \\\[ \] \\\]} $name]]
+    }
+    return $inst
+}
+
+# Refuse a cell that the flow's repair or clock tree stages named
+# Their names and nets differ between layouts of the same netlist, so a patch that names them would not carry over.
+proc check_synthesized {line_number name} {
+    set cell [lindex [split $name /] end]
+    if {[regexp {^(place|net|rebuffer|split|clone|wire|hold|input|output|max_length|load_slew|fanout|clkbuf|clkinv|clkload|clock_|delay|ANTENNA|PHY_|TAP_|FILLER)} $cell]} {
+        error "patch line $line_number: $name is a cell of the flow's repair or clock tree, which a patch must not name"
+    }
+}
+
+# Resolve every @INSTANCE/PIN on the start database, before any edit
+# The instance name may hold slashes, so it ends at the last one.
+set anchors [dict create]
+proc anchor_net {line_number reference} {
+    if {[string index $reference 0] ne "@"} {
+        return $reference
+    }
+    if {[dict exists $::anchors $reference]} {
+        return [dict get $::anchors $reference]
+    }
+    set path [string range $reference 1 end]
+    set slash [string last / $path]
+    if {$slash < 1} {
+        error "patch line $line_number: $reference is not @INSTANCE/PIN"
+    }
+    set inst_name [string range $path 0 [expr {$slash - 1}]]
+    set pin [string range $path [expr {$slash + 1}] end]
+    check_synthesized $line_number $inst_name
+    set inst [find_instance $inst_name]
+    if {$inst eq "NULL"} {
+        error "patch line $line_number: no cell $inst_name in the start database"
+    }
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL"} {
+        error "patch line $line_number: [[$inst getMaster] getName] $inst_name has no pin $pin"
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        error "patch line $line_number: $inst_name/$pin is on no net in the start database"
+    }
+    dict set ::anchors $reference [$net getName]
+    return [$net getName]
+}
+set resolved {}
+foreach entry $patch {
+    set arguments [lassign $entry line_number keyword]
+    switch $keyword {
+        gate {
+            set connections {}
+            foreach {pin name} [lindex $arguments 2] {
+                lappend connections $pin [anchor_net $line_number $name]
+            }
+            lset arguments 2 $connections
+        }
+        tap {
+            check_synthesized $line_number [lindex $arguments 0]
+            lset arguments 2 [anchor_net $line_number [lindex $arguments 2]]
+        }
+        cut {
+            check_synthesized $line_number [lindex $arguments 0]
+        }
+    }
+    lappend resolved [list $line_number $keyword {*}$arguments]
+}
+set patch $resolved
+dict for {reference name} $anchors {
+    progress "$reference is net $name"
+}
 
 # Tell a tie net of a spare cluster by its driver, the LO pin of a spare conb_1
 proc is_tie {net} {
@@ -103,10 +436,23 @@ proc is_tie {net} {
 }
 
 # Tell a net whose loads are only scan inputs
+# Hold repair puts delay cells and buffers into the chains, so a chain is followed through them.
 proc is_chain {net} {
     foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "SCD"} {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        if {[[$iterm getMTerm] getName] eq "SCD"} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {![regexp {__(buf|dlygate|dlymetal|clkbuf|clkdlybuf)} [[$inst getMaster] getName]]} {
             return 0
+        }
+        foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL" && ![is_chain [$output getNet]]} {
+                return 0
+            }
         }
     }
     return 1
@@ -217,7 +563,14 @@ proc nearest_spare {master point} {
     set best NULL
     set best_distance 1e18
     foreach inst $::spares {
-        if {[$inst getMaster] ne $master || ![is_free $inst]} {
+        if {[string match {*[*?]*} $master]} {
+            if {![string match $master [$inst getName]]} {
+                continue
+            }
+        } elseif {[$inst getMaster] ne $master} {
+            continue
+        }
+        if {![is_free $inst]} {
             continue
         }
         set box [$inst getBBox]
@@ -230,9 +583,52 @@ proc nearest_spare {master point} {
     return $best
 }
 
+# Trace a clock pin back to its port through buffers and inverters
+# Returns the port and the number of inversions, and fails at any other cell, such as a clock gate.
+proc clock_source {iterm} {
+    set inversions 0
+    set seen 0
+    while {[incr seen] < 100} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            error "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] has no clock net"
+        }
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                return [list [$bterm getName] $inversions]
+            }
+        }
+        set driver NULL
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} {
+                set driver $other
+            }
+        }
+        if {$driver eq "NULL"} {
+            error "clock net [$net getName] has no driver"
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {![regexp {__(clk)?(buf|inv|dlybuf|dlygate)} $master]} {
+            error "clock net [$net getName] is driven by [$inst getName] ($master), not by a buffer or inverter"
+        }
+        if {[string match *inv* $master]} {
+            incr inversions
+        }
+        set iterm NULL
+        foreach input [$inst getITerms] {
+            if {[$input isInputSignal]} {
+                set iterm $input
+            }
+        }
+    }
+    error "clock of [[$iterm getInst] getName] not traced to a port"
+}
+
 # Apply the patch line by line
 set change ""
 set changes [dict create]
+set gate_cells [dict create]
 set dbu [$block getDbUnitsPerMicron]
 foreach entry $patch {
     set arguments [lassign $entry line_number keyword]
@@ -248,32 +644,52 @@ foreach entry $patch {
             dict set changes $change {}
         }
         gate {
-            lassign $arguments name type connections
+            lassign $arguments name type connections near
             if {[llength $connections] % 2} {
                 error "patch line $line_number: the connections of $name are not pin and net pairs"
             }
-            set inst [$block findInst $type]
+            set inst [find_instance $type]
             if {$inst ne "NULL"} {
                 if {![is_free $inst]} {
                     error "patch line $line_number: $type is not a free spare cell"
                 }
             } else {
-                set master [$db findMaster $type]
-                if {$master eq "NULL"} {
-                    set master [$db findMaster sky130_fd_sc_hd__$type]
+                set master $type
+                if {![string match {*[*?]*} $type]} {
+                    set master [$db findMaster $type]
+                    if {$master eq "NULL"} {
+                        set master [$db findMaster sky130_fd_sc_hd__$type]
+                    }
+                    if {$master eq "NULL"} {
+                        error "patch line $line_number: no master $type"
+                    }
                 }
-                if {$master eq "NULL"} {
-                    error "patch line $line_number: no master $type"
+                if {$near ne ""} {
+                    set x 0.0
+                    set y 0.0
+                    foreach cell $near {
+                        check_synthesized $line_number $cell
+                        set near_inst [find_instance $cell]
+                        if {$near_inst eq "NULL"} {
+                            error "patch line $line_number: no cell $cell"
+                        }
+                        set box [$near_inst getBBox]
+                        set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / [llength $near]}]
+                        set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / [llength $near]}]
+                    }
+                    set point [list $x $y]
+                } else {
+                    set point [centre $connections]
                 }
-                set point [centre $connections]
                 if {$point eq ""} {
                     error "patch line $line_number: $name joins no placed pin, so list the gates driving its nets first"
                 }
                 set inst [nearest_spare $master $point]
                 if {$inst eq "NULL"} {
-                    error "patch line $line_number: no free spare [$master getName] is left for $name"
+                    error "patch line $line_number: no free spare $type is left for $name"
                 }
             }
+            dict set gate_cells $name $inst
             foreach {pin net_name} $connections {
                 set iterm [$inst findITerm $pin]
                 if {$iterm eq "NULL" || [[$iterm getMTerm] getSigType] ne "SIGNAL"} {
@@ -299,7 +715,7 @@ foreach entry $patch {
         }
         tap {
             lassign $arguments inst_name pin net_name
-            set inst [$block findInst $inst_name]
+            set inst [find_instance $inst_name]
             if {$inst eq "NULL" || [set iterm [$inst findITerm $pin]] eq "NULL"} {
                 error "patch line $line_number: no pin $inst_name/$pin"
             }
@@ -315,7 +731,7 @@ foreach entry $patch {
         }
         cut {
             lassign $arguments inst_name pin
-            set inst [$block findInst $inst_name]
+            set inst [find_instance $inst_name]
             if {$inst eq "NULL" || [set iterm [$inst findITerm $pin]] eq "NULL"} {
                 error "patch line $line_number: no pin $inst_name/$pin"
             }
@@ -330,6 +746,25 @@ foreach entry $patch {
                 $inst setDoNotTouch $held
             }
             progress "$change: $inst_name/$pin cut"
+        }
+        clock {
+            lassign $arguments name inst_name
+            if {![dict exists $gate_cells $name]} {
+                error "patch line $line_number: no gate $name above"
+            }
+            set spare [dict get $gate_cells $name]
+            set inst [find_instance $inst_name]
+            if {$inst eq "NULL" || [$spare findITerm CLK] eq "NULL" || [$inst findITerm CLK] eq "NULL"} {
+                error "patch line $line_number: $name and $inst_name must both be flip-flops with a CLK pin"
+            }
+            if {[catch {list [clock_source [$spare findITerm CLK]] [clock_source [$inst findITerm CLK]]} sources]} {
+                error "patch line $line_number: $sources"
+            }
+            lassign $sources spare_clock clock
+            if {[lindex $spare_clock 0] ne [lindex $clock 0] || [lindex $spare_clock 1] % 2 != [lindex $clock 1] % 2} {
+                error "patch line $line_number: [$spare getName] is clocked by {$spare_clock}, $inst_name by {$clock}"
+            }
+            progress "$change: [$spare getName] and $inst_name are clocked by [lindex $clock 0] through buffers and inverters alone"
         }
     }
 }
@@ -357,8 +792,7 @@ if {[llength $over]} {
 set dirty [dict create]
 foreach net [$block getNets] {
     set name [$net getName]
-    set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
-    if {[dict exists $pins_before $name] && [dict get $pins_before $name] == $pins} {
+    if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq [net_pins $net]} {
         continue
     }
     dict set dirty $name $net
@@ -386,6 +820,32 @@ foreach net [$block getNets] {
     }
 }
 check_cells_unchanged $places_before "after the patch"
+
+# Note the mcon vias of every net before the unwiring
+proc mcon_vias {net} {
+    set vias {}
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return $vias
+    }
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set point {}
+    while {[set op [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+        if {$op == $::odb::dbWireDecoder_POINT || $op == $::odb::dbWireDecoder_POINT_EXT} {
+            set point [lrange [$decoder getPoint] 0 1]
+        } elseif {$op == $::odb::dbWireDecoder_TECH_VIA && [[[$decoder getTechVia] getBottomLayer] getName] eq "li1"} {
+            lappend vias [list {*}$point [[$decoder getTechVia] getName]]
+        }
+    }
+    rename $decoder ""
+    return [lsort $vias]
+}
+set vias_before [dict create]
+foreach net [$block getNets] {
+    dict set vias_before [$net getName] [mcon_vias $net]
+}
+progress "mcon vias of [dict size $vias_before] nets noted"
 
 # Take the wires off the changed nets
 set unwired 0
@@ -460,6 +920,48 @@ set channel [open $results/reports/eco_a1_drc.rpt]
 set markers [regexp -all -line {^\s*violation type} [read $channel]]
 close $channel
 progress "detailed route done, $markers violations left"
+
+# Report the mcon vias that the routing added or removed
+# A held pin can only be reached at a via point of A0, so a new via point belongs to a pin that A0 leaves open, and a
+# lost one to a pin that the patch leaves open. Either can change li1 where its pad reaches past the cell's li1.
+set added {}
+set removed {}
+set moved {}
+foreach net [$block getNets] {
+    set name [$net getName]
+    set before [expr {[dict exists $vias_before $name] ? [dict get $vias_before $name] : {}}]
+    set after [mcon_vias $net]
+    if {$before eq $after} {
+        continue
+    }
+    if {![dict exists $dirty $name]} {
+        lappend moved $name
+    }
+    foreach via $after {
+        if {$via ni $before} {
+            lappend added "$name $via"
+        }
+    }
+    foreach via $before {
+        if {$via ni $after} {
+            lappend removed "$name $via"
+        }
+    }
+}
+set fresh [dict create]
+foreach entry $added {
+    dict set fresh [lrange $entry 1 end] 1
+}
+foreach entry $removed {
+    if {[dict exists $fresh [lrange $entry 1 end]]} {
+        dict unset fresh [lrange $entry 1 end]
+    }
+}
+progress "[llength $added] mcon vias added and [llength $removed] removed, [dict size $fresh] of the\
+    added at points without a via in A0, [llength $moved] unchanged nets rerouted: [lrange $moved 0 9]"
+foreach entry [lsort [concat [lmap entry $added {list added {*}$entry}] [lmap entry $removed {list removed {*}$entry}]]] {
+    puts "ECO A1: [lindex $entry 0] via [lrange $entry 2 end] on [lindex $entry 1]"
+}
 
 # Check antennas
 # A repair would add diodes, so a violation is reported here and mended by a spare diode in the patch.

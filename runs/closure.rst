@@ -2,10 +2,9 @@ Closure of A0: the matched clock tree and the routing stage
 ===========================================================
 
 This pass rebuilt the core clock tree, resized the spare population against the final cell area, buffered the SRAM
-outputs and made the repair after routing extract as sign-off does. The new flow was run through the clock tree
-stage (commit 43143fb and later, 8 threads). Global routing of the new placement stops in the antenna repair, so no
-routed database of the new tree exists yet, and every post-route figure of the README still comes from the
-previous final database (flow of f738d91).
+outputs and made the repair after routing extract as sign-off does. Its first run stopped in global routing; the
+second (commits b485fa8 and b77177a, 8 threads) reached a final database and a whole sign-off run, whose figures
+are in the section Sign-off below.
 
 Clock tree
 ----------
@@ -45,13 +44,25 @@ Figures at ss with the constraints' 5% derate, from ``make clock-check`` on the 
      - placement
      - 3.99 ns
      - 0.38 ns
+   * - The same
+     - ``5_1_grt.odb``, b485fa8
+     - global route
+     - 4.10 ns
+     - 0.59 ns
+   * - The same
+     - ``5_route.odb``, b485fa8
+     - extracted, maximum RC
+     - 3.71 ns
+     - 0.52 ns
 
 The first matched tree drove both branches of a node with one inverter, and its root took 0.56 ns with 0.42 pF.
 The review of the plan (row C1 of the design review) computed 3.54 ns for a cell per branch, and the stage
 measured 3.94 ns on the latest leaf group before balance. Inverters replace ``clkbuf_16`` because a
 ``clkinv_16`` drives 1.35 mm in 0.37 to 0.46 ns at ss against 0.53 to 0.74 ns for the buffer. The tree has
 2 trunk inverters, 217 H-tree inverters, 123 region drivers, 703 gate clones, 1,075 leaf buffers and 172 delay
-cells (the spine tree had 1,885 delay cells). The routed figure is not measured yet.
+cells (the spine tree had 1,885 delay cells). Routed and extracted, the tree is 0.28 ns faster than the clock tree
+stage estimated, and the spread grew from 0.38 to 0.52 ns. The repair rounds now speed up any branch later than
+3.9 ns by one step of the delay ladder; on this database none was.
 
 A clock check after global routing that read the stage's guides back gave 0.07 pF for the 1.6 mm H-tree root, so
 ``scripts/check_clock.tcl`` routes globally again for that stage instead of reading the guides.
@@ -78,16 +89,73 @@ population grows from 393 to 451 clusters (35,200 um2, 5.27% of the placed cell 
 final). Clusters now also stand at the pins and at the planned trunk and H-tree nodes, where the previous final
 database had 28 tree and repair cells beyond 100 um.
 
-Open at the end of this pass
-----------------------------
+Global routing: ties and diodes at the outer macro edges
+--------------------------------------------------------
 
-- Global routing stops in the antenna repair. With the larger spare set, two or three diodes found no site within
-  the placer's default search (DPL-0036, inside ``repair_antennas``). Layer jumpers now come first (699 for 596
-  nets) and the stage legalizes the diodes with a wider search, after which one overlap and one padding failure
-  remained (DPL-0033). The cause has not been found.
-- No routed database, repair, sign-off run or correlation table exists for the new tree.
-- The SRAM output buffers (416 ``buf_4``) went in at global routing in both trial runs, and their effect on the 84
-  fF misses is not measured.
+The stop of the previous pass had two causes, both found by reading the failing database.
+
+- ``check_placement`` named ``u_csf/u_band3.scale_gain[2]`` overlapping ``scale_gain[1]``. Repair at global
+  routing had resized ``scale_gain[1]`` to ``sdfxtp_2`` in place, and the antenna repair's own legalization then
+  failed and left the overlap. The stage now legalizes right after the timing repair.
+- The two diodes that found no row (``ANTENNA_457`` and ``ANTENNA_1826``) sat on tie nets of ``clk1`` and
+  ``addr1[1]`` on the north edge of ``u_hist_s1_b`` and ``u_hist_s1_a``. The north row of macros stands flush with
+  the core's edge, and the halo blockages of neighbouring macros abut, so the first open row was 450 um away. The
+  tie cells of those pins had been legalized to the west channel, up to 1.46 mm from their pins.
+
+``flow/macro_edge.tcl`` moves a cell that stands in a halo or off the core to the nearest point outside every hard
+blockage, stepping off each blockage at its sides. Detailed placement uses it for the 117 tie cells of SRAM pins
+(the farthest is now 461 um from its pin, against 1,460 um), and the antenna repair uses it for diodes that find
+no row. With both, global routing passed on the full spare set (``5_1_grt`` of commit b485fa8, 8 threads, 462 s).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure at global route
+     - Previous pass
+     - This pass
+   * - Outcome
+     - stopped, DPL-0033
+     - passed
+   * - Overflow
+     - not reached
+     - 0
+   * - Worst setup at ss, hold at ff (global-route parasitics)
+     - not reached
+     - -0.26 ns, +0.15 ns
+   * - Clock insertion and skew (``scripts/check_clock.tcl`` on ``5_1_grt``)
+     - not reached
+     - 4.10 ns, 0.59 ns
+
+Antenna diodes
+--------------
+
+The previous pass needed about 7,000 diodes, and the first routed database of this pass still held 4,909 on 797
+nets (``5_route``), 181 of them with ten or more. The reason given for them, the antenna ratio of long nets into
+small gates, does not hold for most of them once the nets are routed:
+
+- The repair at global routing judges estimated wires, and each of its five iterations adds diodes to the nets
+  that still fail. Past the first diode, a ``diode_2`` raises a metal layer's allowed side-area ratio by only about
+  170 (the kit's limit rises from 400 with no diffusion to 2,609 at 0.0225 um2 and by about 400 per um2 beyond),
+  so a net that the estimate puts at a ratio of 9,000 takes 40 diodes.
+- On the routed wires far less is needed. ``reg_addr[1]`` carried 41 diodes; its routed met2 ratio is 823, which
+  passes with one diode (limit 2,774) and fails with none (400). ``net10019`` carried 38 and passes with none.
+
+The first repair round after routing (``5_4_eco``) now removes every diode beyond a net's first while the net
+still passes ``check_antennas`` on the routed wires, then routes those nets again and repairs what the new routes
+need. Clock nets keep their diodes. In the run of b77177a it removed 3,645 diodes and kept 1,264, and the
+antenna repair of the rerouted nets then added about 1,200, so the final database holds 2,476 diodes against
+4,909. Those added diodes again pile up on a few long nets, and those nets miss the slew limit (section Sign-off).
+The better cure is a jumper or a buffer on such a net, which this pass did not reach.
+
+Repair rounds after routing
+---------------------------
+
+Routed and extracted as sign-off does, ``5_route`` had setup +0.29 ns at ss and hold +0.10 ns at ff, and 357
+slew lines, most of them diodes of the piled nets. The first round removed the surplus diodes, repaired 21 slew
+and 1 capacitance violations and rerouted 958 nets. The second round then stopped in detailed routing twice, with
+DRT-0206 (pins of H-tree nets not visited), once with and once without the diode removal in it. So the final
+database is the first round's (``ECO_ROUNDS = 1`` in ``flow/back_end.mk``), and the second round stays open. Its
+start read setup +0.37 ns and hold +0.09 ns, and 14 slew violations that it would have repaired.
 
 Revision A1: GDS XOR and ECO engine
 -----------------------------------
@@ -104,5 +172,61 @@ taps included) keeps its master and place, reroutes only the changed nets on met
 points, and refills metal. A probe patch of four spare cells on a copy of the previous A0 final database routed
 with 0 DRC markers and 0 antenna violations in 345 s (4 threads), and its GDS XOR against A0 was empty below
 mcon. The first trial let the router recompute pin access, which moved one via on a spare flop's D pin and left a
-55 x 170 nm li1 difference that the XOR found; the engine now keeps A0's access points. The patches of the two A1
-changes, their make rules and A1's sign-off configuration are not written yet.
+55 x 170 nm li1 difference that the XOR found; the engine now keeps A0's access points. 
+
+Revision A1: gate patches and trials
+------------------------------------
+
+``eco/change1_rounding.eco`` (24 cells of the quantizer group: 8 XOR2, 8 AND2, 8 OR2) and
+``eco/change2_saturation.eco`` (20 spare cells: the flag flip-flop ``spare_316_flop``, 9 gates, five AND2 relays
+of the 1.2 mm ``acc_saturated`` wire and five diodes) name A0 nets by pins of the A0 database (``@INSTANCE/PIN``).
+The engine refuses a repair or tree cell as an anchor, checks that the flag's clock and ``u_regs/status[3]``'s
+both come from ``core_clk`` through buffers and inverters only, and now gives every cell a pin access class that
+holds exactly the mcon via that A0 used on each pin, so that rerouted nets keep A0's li1 and mcon. Without that,
+the trial's XOR failed on 12 li1 slivers of 5 to 55 nm, where the router moved a via on a pin A0 had reached
+elsewhere.
+
+Trials on a copy of the previous A0 final database (flow of f738d91), 3 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Spare cells
+     - DRC markers
+     - Antenna violations
+     - XOR below mcon
+     - equiv, frozen (``signoff run --only``)
+   * - A1, first engine
+     - 24 and 20
+     - 0
+     - 0
+     - FAIL, li1 12 shapes
+     - PASS (10,872 of 10,872 registers), PASS (0 cells added, removed, resized or moved)
+   * - Change 2 alone, first engine
+     - 20
+     - 0
+     - 0
+     - FAIL, li1 6 shapes
+     - PASS, PASS
+   * - A1, access held
+     - 24 and 20
+     - 0
+     - 0
+     - PASS (553 s ECO, 235 s XOR)
+     - not run
+   * - Change 2 alone, access held
+     - 20
+     - 0
+     - 0
+     - PASS
+     - not run
+
+equiv was seen to fail on bad inputs: the unpatched A0 netlist against A1 (``code[0..7]``, ``holding[4]``,
+``irq_level``, no partner for ``sum_saturated``), and a full A1 layout against the change-2 netlist (``code``
+alone). In a session of the project's own (maximum RC, ss), setup into ``u_diff/code[*]`` was +2.26 ns in A1
+against +6.10 ns in A0 on that older database, which is below the 6.5 ns that review row R7 asks of A0.
+
+On the final A0 database of this pass, ``make eco-a1`` stopped in detailed routing with DRT-0206 on the clock
+trunk net ``clock_trunk_1``, the same class of stop as the second repair round. So no A1 layout of this pass
+exists, and A1's whole sign-off has not been run.
