@@ -63,8 +63,9 @@ reason for none, and the test or run that covers it. Bench runs are selected wit
      - serious
      - A spine from the southwest pin along the data flow with no return leg, and every ``core_clk`` sink within
        4.2 mm of the pin, 3.70 ns with derate
-     - ``make clock-check`` over every register and SRAM clock pin at ss on the final database. The limit is
-       missed (row F5)
+     - ``make clock-check`` over every register and SRAM clock pin at ss on the final database. With the
+       matched tree of rows C1 to C7: 3.23 ns insertion and 0.617 ns skew on the final database of commit
+       e3b55e6 (``runs/closure.rst``)
    * - R7
      - A1 rounding fit neither the gate budget nor the slack. With a register-set overlay scale the guard bit was
        lost in A0 and rebuilding it took 31 gates, and a ripple increment through clusters 140 um apart took about
@@ -73,8 +74,9 @@ reason for none, and the test or run that covers it. Bench runs are selected wit
      - The overlay code is a fixed field of the ΔE register, so the guard bit is live. The quantizer stage keeps
        6.5 ns of slack at ss, and a group of 8 XOR2, 8 AND2 and 8 OR2 stands within 50 um of it
      - Placed timing of the quantizer stage in A0 and the A1 ECO run (timing, spare-gate count). The group of 10
-       XOR2, 10 AND2 and 10 OR2 within 50 um is checked by ``scripts/check_spares.tcl``; the quantizer's placed
-       slack has not been reported on its own, and no ECO run exists yet
+       XOR2, 10 AND2 and 10 OR2 within 50 um is checked by ``scripts/check_spares.tcl`` (9, 10 and 9 on the final
+       database of e3b55e6). The A1 ECO trial on the previous final database measured the stage at +6.10 ns in A0,
+       below the 6.5 ns asked, and +2.26 ns in A1 (``runs/closure.rst``); not yet measured on e3b55e6
    * - R8
      - A 140 um spare grid left logic beyond 100 um near the macros, 130 um for a cell beside the north halos
        between columns and up to 157 um along keep-out edges
@@ -125,13 +127,14 @@ reason for none, and the test or run that covers it. Bench runs are selected wit
      - serious
      - The register terms are formed apart, so the pins reach the enables through few gates, and the pixel
        registers load on every transferred pair
-     - Slack at every stage of the flow and at sign-off; ``+test=workload`` and the other runs
+     - Slack at every stage of the flow and the whole sign-off run of e3b55e6; ``+test=workload`` and the other
+       runs
    * - F2
      - ``u_hist_s3`` turned by 90 degrees ran its met4 pins across the met4 direction, with 318 spacing errors in
        the routed trial
      - serious
      - The macro stands unturned on the east edge between the rows, port-0 pins facing south
-     - ``scripts/check_floorplan.tcl`` (orientation) and the DRC of the sign-off
+     - ``scripts/check_floorplan.tcl`` (orientation) and the DRC of the whole sign-off run of e3b55e6
    * - F3
      - A frame stopped just after a pixel that completes an S2 or S3 tile lost that tile's record when the next
        frame started within about 8 cycles of the stop
@@ -143,21 +146,23 @@ reason for none, and the test or run that covers it. Bench runs are selected wit
      - ``m_tile_tlast`` was unknown in reset and until the first tile word, because its register had no reset
      - minor
      - The marker resets to 0 with the core
-     - ``make reset-x`` (four-state reset check) on the final netlist
+     - ``make reset-x`` (four-state reset check) on the final netlist, run by ``make signoff`` on e3b55e6
    * - F5
      - The plan's clock budget counted one leaf buffer and one gate, but the local trees under the taps and the
        gated trees add several ``clkbuf_16`` stages of 0.25 to 0.6 ns each at ss
      - serious
      - Ribs and a grid of taps, and clock gates cloned per 200 um square, shorten the local trees. The 4.0 ns
        limit is still missed
-     - ``make clock-check`` on the final database (README)
+     - ``make clock-check`` on the final database: 6.20 ns with this tree (f738d91), 3.23 ns with the matched
+       tree that replaced it (e3b55e6, ``runs/closure.rst``)
    * - C1
      - The farthest sink of the first matched tree, whose nodes each drove both branches with one ``clkinv_16``,
        summed to 4.57 ns at ss from the Liberty (4.68 ns measured at placement) against 4.0 ns
      - serious
      - One ``clkinv_16`` for each branch at every node, which halves each node's wire load. The latest leaf group
        before balance fell to 3.94 ns at placement
-     - ``make clock-check`` at the clock tree stage, after global routing and on the final database (README)
+     - ``make clock-check`` at the clock tree stage (3.99 ns), after global routing (4.10 ns), routed (3.71 ns)
+       and on the final database (3.23 ns), flow of b485fa8 to e3b55e6 (``runs/closure.rst``)
    * - C2
      - The budget's argument that 4.0 ns was out of reach added its own table wrongly (0.74 ns of trunk against
        0.83, 0.8 ns for the lower levels against 0.91) and bounded one sizing rather than the geometry

@@ -157,6 +157,41 @@ DRT-0206 (pins of H-tree nets not visited), once with and once without the diode
 database is the first round's (``ECO_ROUNDS = 1`` in ``flow/back_end.mk``), and the second round stays open. Its
 start read setup +0.37 ns and hold +0.09 ns, and 14 slew violations that it would have repaired.
 
+Final database and sign-off
+---------------------------
+
+On ``6_final.odb`` of e3b55e6 (first repair round, fillers and metal fill):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Figure
+     - Run
+   * - Clock insertion and skew at ss
+     - 3.23 ns, 0.617 ns (skew missed by 17 ps; early sinks ``u_csf/u_band1.product[*]`` at 2.62 ns, late
+       ``u_tf/e2_ref_word[*]`` at 3.23 ns)
+     - ``scripts/check_clock.tcl``, extraction with maximum RC and per-cut via resistance
+   * - Spare cells
+     - 35,184 um2, 4.53% of 776,343 um2 (missed by 0.03 points); farthest logic cell 95.2 um from a spare;
+       quantizer group 9 XOR2, 10 AND2, 9 OR2
+     - ``scripts/check_spares.tcl``
+   * - Flow timing, ``func``
+     - setup +0.370 ns ss, +3.263 ns tt, +3.823 ns ff; hold +0.410 ns ss, +0.208 ns tt, +0.089 ns ff
+     - ``scripts/timing_correlation.tcl`` (``make correlation``)
+   * - Flow timing, ``shift``
+     - setup +4.753 ns ss, +7.940 ns tt, +9.188 ns ff; hold +0.579 ns ss, +0.208 ns tt, +0.089 ns ff
+     - ``scripts/timing_correlation.tcl``
+
+Insertion fell from 3.71 ns on ``5_route`` to 3.23 ns on the final database with the same script; the cause
+has not been traced, and the earliest sinks moved with it, so skew grew from 0.52 to 0.62 ns.
+
+``make signoff`` on this final database (e3b55e6) was started at 18:35 and had not finished when these files
+were written. By then its checks lock, design, size, structure and equiv had passed (equiv: 6 of 6 items, with
+``scan_en`` held at 0), and the bench, the RTL match, timing, electrical, clocks, DRC, LVS, antennas, routing,
+crossings, gate-level simulation, power and IR drop were still running. Their outcome on this database is
+therefore not recorded here, and nothing of this pass is signed off.
+
 Revision A1: GDS XOR and ECO engine
 -----------------------------------
 

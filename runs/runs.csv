@@ -13,4 +13,8 @@ sign-off first,1995510,final (whole signoff run),-1.50,-12.19,-0.079,0,22,863690
 sign-off second,f738d91,final (whole signoff run),-1.48,-12.24,0.084,0,0,863675,DRC and LVS clean; insertion 6.20 ns skew 1.20 ns; IR 0.57% after the feed points were generated again (a8d015a)
 h-tree trial,cfa4ee7 tree with one inverter per node,clock tree stage (placement parasitics),0.10,0.00,0.04,,,,insertion 4.72 ns skew 0.39 ns; global route 4.79 ns skew 0.60 ns
 h-tree per branch,43143fb,clock tree stage (placement parasitics),0.08,0.00,0.04,,,,insertion 3.99 ns skew 0.38 ns; 451 spare clusters 5.27% of placed cells
-grt of this pass,80d8d0a and the antenna changes of this commit,global route,,,,,,,stopped: DPL-0036 inside repair_antennas then DPL-0033 after the wider legalization
+grt of the first run,c4b4d82,global route,,,,,,,stopped: DPL-0036 inside repair_antennas then DPL-0033 after the wider legalization
+grt with ties at macro edges,b485fa8,global route,-0.26,,0.15,0,,,passed; insertion 4.10 ns skew 0.59 ns (global routes)
+routed,b485fa8,detailed route (extracted as sign-off),0.29,0.00,0.10,,0,,insertion 3.71 ns skew 0.52 ns; 4909 diodes on 797 nets
+first repair round,b77177a,repair after routing (5_4),0.37,0.00,0.09,,0,,3645 diodes removed 1264 kept then about 1200 added; second round stopped with DRT-0206
+final,e3b55e6,final (flow extraction),0.37,0.00,0.089,,,776343,insertion 3.23 ns skew 0.617 ns; spares 4.53%; whole signoff in runs/closure.rst
