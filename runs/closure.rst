@@ -186,11 +186,21 @@ On ``6_final.odb`` of e3b55e6 (first repair round, fillers and metal fill):
 Insertion fell from 3.71 ns on ``5_route`` to 3.23 ns on the final database with the same script; the cause
 has not been traced, and the earliest sinks moved with it, so skew grew from 0.52 to 0.62 ns.
 
-``make signoff`` on this final database (e3b55e6) was started at 18:35 and had not finished when these files
-were written. By then its checks lock, design, size, structure and equiv had passed (equiv: 6 of 6 items, with
-``scan_en`` held at 0), and the bench, the RTL match, timing, electrical, clocks, DRC, LVS, antennas, routing,
-crossings, gate-level simulation, power and IR drop were still running. Their outcome on this database is
-therefore not recorded here, and nothing of this pass is signed off.
+``make signoff`` on this final database (e3b55e6) was started at 18:35 and was stopped unfinished at 19:50.
+Checks that had reported by then (the run read the pending list of the previous pass):
+
+- Passed: lock, design, size, structure, equiv (6 of 6, ``scan_en`` held at 0), placement, grid, crossings,
+  antenna (0 violations), bench (16 of 16), corners, and slack in both modes at ss, tt and ff (45 of 46 items;
+  the one failure is the stale pending row ``pde:slack``, since removed, under which nothing fails).
+- Failed: lvs, 76 opens, every one an H-tree net in two pieces (``clock_htree_6_2``, ``clock_htree_4_7``, ...);
+  parasitics, the same 76 nets without full parasitics at each corner. These are the nets that stop the second
+  repair round and the A1 ECO with DRT-0206, so the final database has open clock branches.
+- Open: electrical, 212 slew pins at ss (worst a piled diode net, 3.32 ns against 1.5 ns) and 9 capacitance pins
+  (worst ``wire16659/X`` 182 fF against 81 fF).
+- Not reported before the stop: DRC, routing, clocks, power, IR drop, gate-level simulation, RTL match, coverage,
+  mutants, and the project's own checks that ``make signoff`` runs after it.
+
+Nothing of this pass is signed off.
 
 Revision A1: GDS XOR and ECO engine
 -----------------------------------
