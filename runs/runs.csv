@@ -18,3 +18,6 @@ grt with ties at macro edges,b485fa8,global route,-0.26,,0.15,0,,,passed; insert
 routed,b485fa8,detailed route (extracted as sign-off),0.29,0.00,0.10,,0,,insertion 3.71 ns skew 0.52 ns; 4909 diodes on 797 nets
 first repair round,b77177a,repair after routing (5_4),0.37,0.00,0.09,,0,,3645 diodes removed 1264 kept then about 1200 added; second round stopped with DRT-0206
 final,e3b55e6,final (flow extraction),0.37,0.00,0.089,,,776343,insertion 3.23 ns skew 0.617 ns; spares 4.53%; whole signoff in runs/closure.rst
+second repair round,b77177a,repair after routing (5_6),,,,,,,stopped twice in detailed routing with DRT-0206 on H-tree nets (with and without the diode removal)
+a1 eco on this final,e3b55e6,A1 ECO (8_1_eco_a1),,,,,,,stopped in detailed routing with DRT-0206 on clock_trunk_1
+partial sign-off,e3b55e6,final (whole signoff run stopped at 19:50),pass,,pass,,,776343,slack passed both modes ss tt ff; lvs and parasitics failed on 76 open H-tree nets; electrical 212 slew and 9 cap pins at ss
