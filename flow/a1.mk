@@ -64,7 +64,7 @@ a1-c2-xor:
 $(RESULTS_A1)/eco.hash: FORCE
 	@test -n "$(strip $(A1_CHANGES))" || { echo "[a1] A1_CHANGES is empty"; exit 1; }
 	@test $(words $(A1_GATE_PATCHES)) -eq $(words $(A1_CHANGES)) || { echo "[a1] no gate patch for some of: $(A1_CHANGES)"; exit 1; }
-	$(call input_hash,flow/eco_a1.tcl $(COMMON) $(FILL_RULES) $(A1_GATE_PATCHES),$(KIT_VARS) $(A1_CHANGES) $(ROUTE_END_ITERATION) $(THREADS))
+	$(call input_hash,flow/eco_a1.tcl flow/held_nets.tcl $(COMMON) $(FILL_RULES) $(A1_GATE_PATCHES),$(KIT_VARS) $(A1_CHANGES) $(ROUTE_END_ITERATION) $(THREADS))
 
 $(RESULTS_A1)/a1.eco: $(RESULTS_A1)/eco.hash
 	cat $(A1_GATE_PATCHES) > $@

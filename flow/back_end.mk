@@ -90,17 +90,17 @@ $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb $(RESULTS)/5_route.hash
 
 # Timing repair on the routed database with extracted parasitics
 $(RESULTS)/5_eco.hash: FORCE
-	$(call input_hash,flow/eco.tcl flow/macro_edge.tcl $(COMMON),$(KIT_VARS) $(ROUTE_END_ITERATION) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(CLOCK_TRIM_TARGET) $(RCX_RULES_MAX) $(RCX_RULES_MIN) $(THREADS))
+	$(call input_hash,flow/eco.tcl flow/macro_edge.tcl flow/held_nets.tcl $(COMMON),$(KIT_VARS) $(ROUTE_END_ITERATION) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(CLOCK_TRIM_TARGET) $(RCX_RULES_MAX) $(RCX_RULES_MIN) $(ECO_ROUNDS) $(THREADS))
 
 $(RESULTS)/5_eco_1.odb: $(RESULTS)/5_route.odb $(RESULTS)/5_eco.hash
 	$(call run_stage,5_3_extract,ECO_STEP=extract ECO_FROM=5_route $(OPENROAD) flow/eco.tcl)
 	$(call run_stage,5_4_eco,ECO_STEP=repair ECO_FROM=5_route ECO_TO=5_eco_1 $(OPENROAD) flow/eco.tcl)
 
 # A second round on the repaired wires, because the first round's routes change the parasitics it repaired with
-# On the H-tree of this flow the second round stops in detailed routing (DRT-0206, pins of H-tree nets not
-# visited), so the final database takes the first round's result until that is mended. Set ECO_ROUNDS = 2 to run
-# it. The setting is not part of the stage hash: after a change, remove 5_eco.odb.
-ECO_ROUNDS = 1
+# The second round once stopped in detailed routing (DRT-0206) on H-tree nets that the first round's router had
+# left open; the rounds now hold those nets as routed (flow/held_nets.tcl). ECO_ROUNDS = 1 takes the first round's
+# database as final. The setting is part of both rounds' stage hash.
+ECO_ROUNDS = 2
 
 $(RESULTS)/5_eco.odb: $(RESULTS)/5_eco_1.odb
 ifeq ($(ECO_ROUNDS),2)

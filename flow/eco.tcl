@@ -2,6 +2,7 @@
 
 source flow/common.tcl
 source flow/macro_edge.tcl
+source flow/held_nets.tcl
 load_stage $::env(ECO_FROM)
 set block [ord::get_db_block]
 set ::clock_tree_built 1
@@ -70,8 +71,8 @@ foreach net [$block getNets] {
 # The repair at global routing judged estimated wires over five iterations and put up to 57 diodes on one net,
 # where the routed net passes with one (reg_addr[1]: ratio 823 against 2,774 with one diode, 400 with none). Each
 # net keeps its first diode, and every further diode goes if the net still passes without it. The nets are then
-# routed again, and the repair after routing checks them once more. Clock nets keep theirs, because a tree net
-# routed again with its non-default rule beside the repairs was left open (DRT-0206 in a second round).
+# routed again, and the repair after routing checks them once more. Clock nets keep theirs: the nets with a
+# non-default rule are held as routed through the round (flow/held_nets.tcl), so they are never routed again here.
 set surplus 0
 foreach net [expr {$::env(ECO_FROM) eq "5_route" ? [$block getNets] : {}}] {
     if {[$net isSpecial] || [$net getSigType] eq "CLOCK" || [$net getNonDefaultRule] ne "NULL"} {
@@ -255,9 +256,9 @@ foreach net [$block getNets] {
     }
 }
 # Keep the clock trunk and H-tree wires unless their own pins changed
-# These nets carry a non-default rule of double width and spacing, and a trial that routed them again beside the
-# repairs left eight of them open. Their cells never move in this stage, so a neighbour's change leaves their
-# access intact.
+# These nets carry a non-default rule of double width and spacing, and the router is held off them during the
+# round (flow/held_nets.tcl). Their cells are not moved in this stage (the first round of this flow moved none), so
+# a neighbour's change leaves their access intact.
 dict for {name net} $dirty {
     if {[$net getNonDefaultRule] ne "NULL" && [dict exists $pins_before $name]
         && [dict get $pins_before $name] == [llength [$net getITerms]] + [llength [$net getBTerms]]} {
@@ -284,9 +285,10 @@ if {[dict size $dirty] == 0} {
 }
 
 # Route the changed nets, globally and then in detail
-# The detailed router clears the few global overflows that the unwired nets may leave.
+# The detailed router clears the few global overflows that the unwired nets may leave. The routed trunk and H-tree
+# nets stay as they are while it works (flow/held_nets.tcl).
 global_route -end_incremental -allow_congestion -congestion_report_file $results/reports/congestion_eco.rpt
-detailed_route -output_drc $results/reports/eco_drc.rpt -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1
+detailed_route_held -output_drc $results/reports/eco_drc.rpt -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1
 
 # Take the congested mark off the guides of the diode nets
 # The antenna repair reroutes the nets that get a diode and marks their guides congested wherever the global
@@ -312,11 +314,14 @@ proc clear_congested_guides {} {
     puts "ECO: $count congested guides cleared"
 }
 
-# Repair the antennas of the new wires
-for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
-    repair_antennas_placed sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 10
+# Repair the antennas of the new wires, one iteration before each detailed route
+# On routed wires the repair judges the same wires in every iteration until they are routed again, so five
+# iterations in a row put up to 57 diodes on a net whose violation the first diode had already cleared, and those
+# nets then missed the slew limit. One iteration, then the route, then the check, as the tool advises (GRT-0121).
+for {set round 1} {$round <= 5 && [check_antennas]} {incr round} {
+    repair_antennas_placed sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 10
     clear_congested_guides
-    detailed_route -output_drc $results/reports/eco_drc.rpt -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1
+    detailed_route_held -output_drc $results/reports/eco_drc.rpt -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1
 }
 check_antennas -report_file $results/reports/eco_antennas.rpt
 check_placement -verbose

@@ -1,6 +1,7 @@
 # Metal-only ECO on the A0 layout
 
 source flow/common.tcl
+source flow/held_nets.tcl
 set start_time [clock seconds]
 proc progress {message} {
     puts [format "ECO A1 %5d s: %s" [expr {[clock seconds] - $::start_time}] $message]
@@ -913,9 +914,14 @@ foreach fill [$block getFills] {
 progress "$fills fill shapes removed"
 
 # Route in detail with the fillers in place and the access points of A0
-# Fillers have only supply pins, so the router treats them as the placed cells they are.
+# Fillers have only supply pins, so the router treats them as the placed cells they are. The clock trunk and
+# H-tree nets are held as routed (flow/held_nets.tcl), as in the repair rounds of A0. Holding every unchanged net
+# as well left 22 met1 shorts and spacing markers that the router could not clear on the previous A0 layout,
+# where holding the tree alone routed clean; the mcon report below names any unchanged net whose vias moved.
+set held [hold_nets [rule_nets $dirty]]
 detailed_route -output_drc $results/reports/eco_a1_drc.rpt -droute_end_iter $::env(ROUTE_END_ITERATION) \
     -no_pin_access -verbose 1
+release_nets $held
 set channel [open $results/reports/eco_a1_drc.rpt]
 set markers [regexp -all -line {^\s*violation type} [read $channel]]
 close $channel
