@@ -90,7 +90,7 @@ $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb $(RESULTS)/5_route.hash
 
 # Timing repair on the routed database with extracted parasitics
 $(RESULTS)/5_eco.hash: FORCE
-	$(call input_hash,flow/eco.tcl flow/macro_edge.tcl flow/held_nets.tcl $(COMMON),$(KIT_VARS) $(ROUTE_END_ITERATION) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(CLOCK_TRIM_TARGET) $(RCX_RULES_MAX) $(RCX_RULES_MIN) $(ECO_ROUNDS) $(THREADS))
+	$(call input_hash,flow/eco.tcl flow/macro_edge.tcl flow/held_nets.tcl $(COMMON),$(KIT_VARS) $(ROUTE_END_ITERATION) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(CLOCK_TRIM_TARGET) $(RCX_RULES_MAX) $(RCX_RULES_MIN) $(THREADS))
 
 $(RESULTS)/5_eco_1.odb: $(RESULTS)/5_route.odb $(RESULTS)/5_eco.hash
 	$(call run_stage,5_3_extract,ECO_STEP=extract ECO_FROM=5_route $(OPENROAD) flow/eco.tcl)
@@ -99,10 +99,16 @@ $(RESULTS)/5_eco_1.odb: $(RESULTS)/5_route.odb $(RESULTS)/5_eco.hash
 # A second round on the repaired wires, because the first round's routes change the parasitics it repaired with
 # The second round once stopped in detailed routing (DRT-0206) on H-tree nets that the first round's router had
 # left open; the rounds now hold those nets as routed (flow/held_nets.tcl). ECO_ROUNDS = 1 takes the first round's
-# database as final. The setting is part of both rounds' stage hash.
-ECO_ROUNDS = 2
+# database as final. The setting is part of the second round's stage hash, so a change leaves the first round be.
+# With the nets held, each detailed route of a round runs all 20 iterations on markers that the held shapes show
+# and the router cannot clear (none in the routed database before the round), so a round takes about 80 minutes,
+# and this pass takes the first round's database.
+ECO_ROUNDS = 1
 
-$(RESULTS)/5_eco.odb: $(RESULTS)/5_eco_1.odb
+$(RESULTS)/5_eco_2.hash: FORCE
+	$(call input_hash,flow/eco.tcl flow/macro_edge.tcl flow/held_nets.tcl $(COMMON),$(KIT_VARS) $(ROUTE_END_ITERATION) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(CLOCK_TRIM_TARGET) $(RCX_RULES_MAX) $(RCX_RULES_MIN) $(ECO_ROUNDS) $(THREADS))
+
+$(RESULTS)/5_eco.odb: $(RESULTS)/5_eco_1.odb $(RESULTS)/5_eco_2.hash
 ifeq ($(ECO_ROUNDS),2)
 	$(call run_stage,5_5_extract,ECO_STEP=extract ECO_FROM=5_eco_1 $(OPENROAD) flow/eco.tcl)
 	$(call run_stage,5_6_eco,ECO_STEP=repair ECO_FROM=5_eco_1 ECO_TO=5_eco $(OPENROAD) flow/eco.tcl)
