@@ -649,7 +649,8 @@ carry out of bit 7::
 A carry out needs ``t`` = 255, which the truncation also gives for ``de`` of 512 and above, so this one
 saturation serves both. The increment takes 8 XOR2, 8 AND2 and 8 OR2, which are the 24 gates of the quantizer
 group, and about ten gate delays. The A0 quantizer stage must therefore keep at least 6.5 ns of setup slack at
-the slow corner.
+the slow corner. The branch of ``de[0]`` to the group broke the met3 side-area ratio (521 against 400) on the A0
+layout of commit 60ef614, so the change also takes one spare diode on that net: 25 spare cells in all.
 
 Change 2, sum saturation flag
 -----------------------------
@@ -669,7 +670,9 @@ takes ``sum_saturated & irq_enable[4]`` as a fifth term. Counted in 2-input cell
 flip-flop. The pulse travels about 1.2 mm from ``u_pool`` to the register block, and on spare cells alone that
 wire broke the antenna rule at the OR2 input (met3 side-area ratio 2,541 against 400) and the slew limit, so it
 is relayed by five spare AND2 with both inputs tied together. Four of them, and the flag, take the spare diode
-of their cluster at their input. The change takes 20 spare cells in all.
+of their cluster at their input. On the A0 layout of commit 60ef614 the flag's branch to the interrupt AND2
+(met2 ratio 588) and the interrupt term (met3 ratio 1,180) broke the side-area limit of 400 as well, and each
+takes one more spare diode. The change takes 22 spare cells in all.
 
 .. list-table::
    :header-rows: 1
@@ -684,7 +687,8 @@ of their cluster at their input. The change takes 20 spare cells in all.
    * - Read through the holding register
      - INV, NOR2 with the A0 decode of the STATUS address, OR2 into the holding register's bit 4
    * - Interrupt
-     - AND2 with ``irq_enable[4]``, OR2 into ``irq_level``
+     - AND2 with ``irq_enable[4]``, OR2 into ``irq_level``, a diode on each of their inputs from the flag and
+       the AND2
    * - Flag
      - one spare ``sdfxtp_1`` on the ``core_clk`` tree, with its cluster's diode
    * - Relay of ``acc_saturated``

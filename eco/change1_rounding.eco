@@ -33,6 +33,10 @@ gate round_code6 spare_quantizer_or2_* {A round_sum6 B round_carry8 X round_code
 gate round_code7 spare_quantizer_or2_* {A round_sum7 B round_carry8 X round_code7}
 
 # Load the rounded code
+# The quantizer's LSB input now also runs to the spare group, and that met3 branch took de_value[0] to a side-area
+# ratio of 521 against 400 on the final A0 layout: a spare diode beside the quantizer registers holds it
+gate round_diode diode_2 {DIODE @u_diff/de_value[0]$_DFF_P_/Q} u_diff/code[0]$_SDFF_PP1_
+
 tap u_diff/code[0]$_SDFF_PP1_ D round_code0
 tap u_diff/code[1]$_SDFF_PP1_ D round_code1
 tap u_diff/code[2]$_SDFF_PP1_ D round_code2

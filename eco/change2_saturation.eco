@@ -44,4 +44,8 @@ gate sum_read_or or2_1 {A core_read4 B sum_read X @u_regs/_1470_/Y}
 # Add the enabled flag to the interrupt level
 gate sum_irq and2_1 {A sum_saturated B @u_regs/irq_enable[4]$_DFFE_PN0P_/Q X sum_irq}
 gate sum_irq_or or2_1 {A @u_regs/irq_level$_DFF_PN0_/D B sum_irq X sum_irq_level}
+# On the final A0 layout the flag's branch to the interrupt gate (met2, ratio 588) and the interrupt term (met3,
+# ratio 1,180) broke the side-area limit of 400: a spare diode on each, beside the registers they reach
+gate sum_irq_flag_diode diode_2 {DIODE sum_saturated} u_regs/irq_enable[4]$_DFFE_PN0P_
+gate sum_irq_diode diode_2 {DIODE sum_irq} u_regs/irq_level$_DFF_PN0_
 tap u_regs/irq_level$_DFF_PN0_ D sum_irq_level
