@@ -157,8 +157,82 @@ DRT-0206 (pins of H-tree nets not visited), once with and once without the diode
 database is the first round's (``ECO_ROUNDS = 1`` in ``flow/back_end.mk``), and the second round stays open. Its
 start read setup +0.37 ns and hold +0.09 ns, and 14 slew violations that it would have repaired.
 
-Final database and sign-off
----------------------------
+Open H-tree nets: cause and cure (commits b26f780 and 60ef614)
+--------------------------------------------------------------
+
+The partial sign-off of e3b55e6 found 76 H-tree nets in two pieces. Diagnosis on the databases of that flow, in
+sessions outside the flow (a script that reads each net's resistor graph in an extracted SPEF and lists nets whose
+pins it does not join; it is a diagnostic, not a check of the project, and is not committed):
+
+- ``5_route`` extracted with every net whole (0 of 85,621), ``5_eco_1`` with 76 open, the same 76 that LVS
+  named. So the first repair round broke them, not the routing stage.
+- No tree cell moved between ``5_route`` and ``5_eco_1`` (every ``clock_*`` cell at the same place, orientation
+  and master), the nets' guides were unchanged, and none of them had an antenna violation on ``5_route``.
+- The wire of ``clock_htree_6_2`` on ``5_eco_1``: its met1 stub was rerouted 88 um along the row outside its met1
+  guide, and its met4 leg between the two M3M4 vias came back as a single point, so the net ended in two pieces.
+  The round never listed the net as changed; the detailed router ripped it up as a neighbour of the repairs and
+  wrote it back broken without a report. The next router run found the breaks (DRT-0206, ``checkConnectivity``)
+  and stopped, which is what ended the second round and the A1 ECO.
+
+The cure (``flow/held_nets.tcl``) keeps the router off those nets: for each detailed route of a round, every
+routed net with a non-default rule becomes a special net whose wire is copied into special-wire rectangles and
+vias, its own wire and guides are set aside, and afterwards the rectangles go and the wire and guides return
+unchanged. Two stops on the way: with the guides left on, the router stopped on the special nets' guides
+(DRT-0218); with its own pin access step, it stopped writing access points for the special nets' pins (DRT-0300),
+so pin access now runs first and the router reads it (``-no_pin_access``). The antenna repair after routing now
+runs one iteration before each detailed route, up to five times.
+
+Run of b26f780 (first round, 8 threads; 60ef614 changed only the number of rounds): 3,645 surplus diodes removed and 1,264 kept, 10 cells resized and 9
+buffers for 21 slew and 1 capacitance violations, 938 nets rerouted, then five antenna rounds adding 870, 234,
+74, 30 and 6 diodes. The router's markers at the end were 28, every one on a held H-tree net alone or against a
+supply net (the routed database before the round had none); they are artefacts of the held shapes as the router
+sees them, and the sign-off DRC below judges the real wires. The held router cannot clear such markers and runs
+all 20 iterations each time, so the round took 8,367 s against about 2,000 s before; the second round was
+therefore left out of this pass (``ECO_ROUNDS = 1``). Extracted with maximum RC, ``5_eco_1`` of this run has 0
+open nets (against 76).
+
+A clean clone of b26f780 (``make signoff`` in one call, niced beside the other runs) rebuilt ``1_synth.v``,
+``3_place.odb``, ``4_cts.odb``, ``5_1_grt.odb`` and ``5_route.odb`` byte for byte equal to the working build in 1 h
+52 min, and was stopped in the repair round to free the cores for sign-off; its whole wall time is not measured.
+
+Final database of this pass (60ef614)
+-------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Figure
+     - Run
+   * - Clock insertion and skew at ss
+     - 3.716 ns, 0.527 ns (early ``u_csf/u_band1.product[*]`` 3.189 ns, late ``u_tf/e2_*_word[*]`` 3.716 ns);
+       the 0.48 ns fall of the previous final is explained by its open tree nets
+     - ``scripts/check_clock.tcl`` on ``6_final.odb``, run on its own
+   * - Spare cells
+     - 35,184 um2, 4.53% of 776,348 um2 (missed by 0.03 points); farthest logic cell 95.2 um; quantizer group
+       9 XOR2, 10 AND2, 9 OR2
+     - ``scripts/check_spares.tcl`` on ``6_final.odb``, run on its own
+   * - Whole sign-off (``make signoff``, started 00:45)
+     - pass: lock, design, size, structure, equiv, placement, antenna, crossings, bench 16 of 16, coverage;
+       fail: lvs, 43 shorts, each between a held tree net and a rerouted net; the other checks had not reported
+       when this was written
+     - ``signoff run signoff/pde.toml``
+
+The shorts show that the router, with the tree nets special, did not keep every rerouted net out of their shapes,
+and did not report it: its 28 end markers name held nets alone or with a supply net. The held-net method mends
+the opens but is not yet sound; the kit's documented way builds the special nets from a DEF in a scratch session
+and splices the routed nets back, which this pass did not try.
+
+Revision A1 on this final: the ECO routes with both changes (the DRT-0206 stop is gone). With the patches of
+e3b55e6 it left 4 antenna violations (``de_value[0]`` met3 521, the flag's branch to the interrupt AND2 met2 588,
+``sum_irq`` met3 1,180, ``sum_relay3`` met1 409) and 2 router markers (met1 spacing between ``u_diff/_04231_``
+and the held ``clock_htree_3_138``). The patches of 6d6cda7 add three spare diodes (25 and 22 spare cells): one
+antenna violation (``sum_relay3``) and the same two markers remain, and the XOR below mcon passed (253 s, scratch
+run on that layout). The whole A1 sign-off was started on the layout of the earlier patches and had passed lock,
+design, size and structure when this was written.
+
+Previous pass: final database and sign-off
+-------------------------------------------
 
 On ``6_final.odb`` of e3b55e6 (first repair round, fillers and metal fill):
 

@@ -21,3 +21,7 @@ final,e3b55e6,final (flow extraction),0.37,0.00,0.089,,,776343,insertion 3.23 ns
 second repair round,b77177a,repair after routing (5_6),,,,,,,stopped twice in detailed routing with DRT-0206 on H-tree nets (with and without the diode removal)
 a1 eco on this final,e3b55e6,A1 ECO (8_1_eco_a1),,,,,,,stopped in detailed routing with DRT-0206 on clock_trunk_1
 partial sign-off,e3b55e6,final (whole signoff run stopped at 19:50),pass,,pass,,,776343,slack passed both modes ss tt ff; lvs and parasitics failed on 76 open H-tree nets; electrical 212 slew and 9 cap pins at ss
+first repair round held,b26f780,repair after routing (5_4),0.29,0.00,0.10,,28,,start figures from 5_route extraction; tree nets held; 8367 s; 3645 diodes removed then 1214 added in five antenna rounds; 0 open nets extracted
+final,60ef614,final (6_final),,,,,,776348,insertion 3.716 ns skew 0.527 ns; spares 4.53%; signoff lvs 43 shorts (held tree nets against rerouted nets)
+a1 eco,6d6cda7,A1 ECO on final of 60ef614 (scratch),,,,,2,,25 and 22 spare cells; 1 antenna violation (sum_relay3 met1); XOR below mcon PASS
+clean clone,b26f780,make signoff from a clean clone (stopped),,,,,,,databases through 5_route byte-identical to the working build in 1 h 52 min; stopped in the repair round
