@@ -214,7 +214,8 @@ Final database of this pass (60ef614)
      - ``scripts/check_spares.tcl`` on ``6_final.odb``, run on its own
    * - Whole sign-off (``make signoff``, started 00:45)
      - pass: lock, design, size, structure, equiv, placement, antenna, crossings, bench 16 of 16, coverage;
-       fail: lvs, 43 shorts, each between a held tree net and a rerouted net; the other checks had not reported
+       fail: lvs, 43 shorts, each between a held tree net and a rerouted net; drc, 74 m3.2, 2 m2.2 and 1 m1.2
+       spacing markers (the previous final's m3.6 and m4.4a markers are gone); the other checks had not reported
        when this was written
      - ``signoff run signoff/pde.toml``
 
