@@ -318,6 +318,7 @@ proc clear_congested_guides {} {
 # On routed wires the repair judges the same wires in every iteration until they are routed again, so five
 # iterations in a row put up to 57 diodes on a net whose violation the first diode had already cleared, and those
 # nets then missed the slew limit. One iteration, then the route, then the check, as the tool advises (GRT-0121).
+# One iteration still gives a net a diode at each violating gate pin (870 diodes on 217 nets in the run of b26f780).
 for {set round 1} {$round <= 5 && [check_antennas]} {incr round} {
     repair_antennas_placed sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 10
     clear_congested_guides

@@ -7,10 +7,13 @@
 # reported no break then, and stopped on them in the next round (DRT-0206, checkConnectivity).
 #
 # hold_nets turns each given net into a special net for the duration: its wire is detached from the net (kept
-# in the block, not destroyed), and every segment and via box of the wire becomes a rectangle of a special wire.
-# The router routes no special net and treats those shapes as fixed metal of their net, as it does the supply
-# grid. release_nets removes the rectangles, clears the special mark and attaches the original wire again, so
-# the database carries the same wire, vias and non-default rule as before the round.
+# in the block, not destroyed), and every segment of the wire becomes a rectangle, and every via a via, of a
+# special wire.
+# The router routes no special net. release_nets removes the rectangles, clears the special mark and attaches
+# the original wire and guides again, so the database carries the same wire, vias and non-default rule as before
+# the round. The first round held so (commit b26f780) left every net whole, but sign-off then found 43 shorts
+# between held nets and rerouted nets, which the router had not reported, and 77 spacing markers: it does not
+# keep other nets out of every held shape, so the method is not yet sound.
 
 # Returns a dictionary of net name to the detached wire and the guides, to hand back to release_nets
 proc hold_nets {nets} {

@@ -25,3 +25,6 @@ first repair round held,b26f780,repair after routing (5_4),0.29,0.00,0.10,,28,,s
 final,60ef614,final (6_final),,,,,,776348,insertion 3.716 ns skew 0.527 ns; spares 4.53%; signoff lvs 43 shorts (held tree nets against rerouted nets)
 a1 eco,6d6cda7,A1 ECO on final of 60ef614 (scratch),,,,,2,,25 and 22 spare cells; 1 antenna violation (sum_relay3 met1); XOR below mcon PASS
 clean clone,b26f780,make signoff from a clean clone (stopped),,,,,,,databases through 5_route byte-identical to the working build in 1 h 52 min; stopped in the repair round
+first repair round held (trial 1),b26f780 (uncommitted draft),repair after routing (5_4),,,,,,,stopped in the first detailed route with DRT-0218 (guides of the held special nets); guides now set aside with the wires
+first repair round held (trial 2),b26f780 (uncommitted draft),repair after routing (5_4),,,,,1,,routed then stopped writing access points with DRT-0300; pin access now runs first and the router reads it
+a1 eco every net held,b26f780 (uncommitted draft),A1 ECO on the previous A0 final (scratch),,,,,22,,holding all unchanged nets left 22 met1 shorts and spacing markers; the tree alone held instead routed clean with an empty XOR
