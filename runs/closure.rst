@@ -214,9 +214,12 @@ Final database of this pass (60ef614)
      - ``scripts/check_spares.tcl`` on ``6_final.odb``, run on its own
    * - Whole sign-off (``make signoff``, started 00:45)
      - pass: lock, design, size, structure, equiv, placement, antenna, crossings, bench 16 of 16, coverage;
-       fail: lvs, 43 shorts, each between a held tree net and a rerouted net; drc, 74 m3.2, 2 m2.2 and 1 m1.2
-       spacing markers (the previous final's m3.6 and m4.4a markers are gone); the other checks had not reported
-       when this was written
+       also pass: slack 45 of 45 (both modes, ss tt ff), power, IR drop, grid, macros, constrained, exceptions,
+       SDC, RTL match, parasitics; fail: lvs, 43 shorts, each between a held tree net and a rerouted net; routing,
+       every violation naming a held tree net; drc, 74 m3.2, 2 m2.2 and 1 m1.2 spacing markers (the previous
+       final's m3.6 and m4.4a markers are gone); clocks, clock pin slew at tt 292 ps on 216 pins; open:
+       electrical, 115 slew pins at ss (3.52 ns) and 6 capacitance pins; gate-level simulation and mutants had
+       not reported when this was written
      - ``signoff run signoff/pde.toml``
 
 The shorts show that the router, with the tree nets special, did not keep every rerouted net out of their shapes,
@@ -230,7 +233,7 @@ e3b55e6 it left 4 antenna violations (``de_value[0]`` met3 521, the flag's branc
 and the held ``clock_htree_3_138``). The patches of 6d6cda7 add three spare diodes (25 and 22 spare cells): one
 antenna violation (``sum_relay3``) and the same two markers remain, and the XOR below mcon passed (253 s, scratch
 run on that layout). The whole A1 sign-off was started on the layout of the earlier patches and had passed lock,
-design, size and structure when this was written.
+design, size, structure, equiv (6 of 6) and frozen (9 of 9) when this was written.
 
 Previous pass: final database and sign-off
 -------------------------------------------
