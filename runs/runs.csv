@@ -28,3 +28,6 @@ clean clone,b26f780,make signoff from a clean clone (stopped),,,,,,,databases th
 first repair round held (trial 1),b26f780 (uncommitted draft),repair after routing (5_4),,,,,,,stopped in the first detailed route with DRT-0218 (guides of the held special nets); guides now set aside with the wires
 first repair round held (trial 2),b26f780 (uncommitted draft),repair after routing (5_4),,,,,1,,routed then stopped writing access points with DRT-0300; pin access now runs first and the router reads it
 a1 eco every net held,b26f780 (uncommitted draft),A1 ECO on the previous A0 final (scratch),,,,,22,,holding all unchanged nets left 22 met1 shorts and spacing markers; the tree alone held instead routed clean with an empty XOR
+a1 eco old patches,60ef614,A1 ECO on final of 60ef614 (make eco-a1 and eco-a1-c2),,,,,2,,patches of e3b55e6: 4 antenna violations (3 for change 2 alone) and 2 met1 markers against held clock_htree_3_138; led to the diodes of 6d6cda7
+whole sign-off,60ef614,final (make signoff started 00:45; unfinished at landing),pass,,pass,,77,776348,slack 45/45 pass; lvs 43 shorts and routing violations all on held tree nets; drc 77 spacing; clocks 216 pins over 150 ps at tt; electrical 115 slew and 6 cap pins at ss
+a1 whole sign-off,60ef614,A1 on patches of e3b55e6 (unfinished at landing),,,,,,,lock design size structure equiv 6/6 frozen 9/9 passed before landing
