@@ -100,10 +100,9 @@ $(RESULTS)/5_eco_1.odb: $(RESULTS)/5_route.odb $(RESULTS)/5_eco.hash
 # The second round once stopped in detailed routing (DRT-0206) on H-tree nets that the first round's router had
 # left open; the rounds now hold those nets as routed (flow/held_nets.tcl). ECO_ROUNDS = 1 takes the first round's
 # database as final. The setting is part of the second round's stage hash, so a change leaves the first round be.
-# With the nets held, each detailed route of a round runs all 20 iterations on markers that the held shapes show
-# and the router cannot clear (none in the routed database before the round), so a round takes about 80 minutes,
-# and this pass takes the first round's database.
-ECO_ROUNDS = 1
+# The first form of the hold made every detailed route run all 20 iterations (about 80 minutes a round), and the
+# flow then took the first round's database; the second form routed a trial in five iterations.
+ECO_ROUNDS = 2
 
 $(RESULTS)/5_eco_2.hash: FORCE
 	$(call input_hash,flow/eco.tcl flow/macro_edge.tcl flow/held_nets.tcl $(COMMON),$(KIT_VARS) $(ROUTE_END_ITERATION) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(CLOCK_TRIM_TARGET) $(RCX_RULES_MAX) $(RCX_RULES_MIN) $(ECO_ROUNDS) $(THREADS))

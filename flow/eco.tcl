@@ -286,9 +286,11 @@ if {[dict size $dirty] == 0} {
 
 # Route the changed nets, globally and then in detail
 # The detailed router clears the few global overflows that the unwired nets may leave. The routed trunk and H-tree
-# nets stay as they are while it works (flow/held_nets.tcl).
+# nets are held from here to the last detailed route of the round (flow/held_nets.tcl): the router keeps the
+# design that it loaded first and only updates it, so the hold does not change between its runs.
 global_route -end_incremental -allow_congestion -congestion_report_file $results/reports/congestion_eco.rpt
-detailed_route_held -output_drc $results/reports/eco_drc.rpt -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1
+set held [hold_nets [rule_nets {}]]
+detailed_route -output_drc $results/reports/eco_drc.rpt -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1
 
 # Take the congested mark off the guides of the diode nets
 # The antenna repair reroutes the nets that get a diode and marks their guides congested wherever the global
@@ -322,8 +324,9 @@ proc clear_congested_guides {} {
 for {set round 1} {$round <= 5 && [check_antennas]} {incr round} {
     repair_antennas_placed sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 10
     clear_congested_guides
-    detailed_route_held -output_drc $results/reports/eco_drc.rpt -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1
+    detailed_route -output_drc $results/reports/eco_drc.rpt -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1
 }
+release_nets $held
 check_antennas -report_file $results/reports/eco_antennas.rpt
 check_placement -verbose
 global_connect

@@ -916,8 +916,8 @@ progress "$fills fill shapes removed"
 # Route in detail with the fillers in place and the access points of A0
 # Fillers have only supply pins, so the router treats them as the placed cells they are. The clock trunk and
 # H-tree nets are held as routed (flow/held_nets.tcl), as in the repair rounds of A0. Holding every unchanged net
-# as well left 22 met1 shorts and spacing markers that the router could not clear on the previous A0 layout,
-# where holding the tree alone routed clean; the mcon report below names any unchanged net whose vias moved.
+# as well, with the first form of the hold, left 22 met1 shorts and spacing markers that the router could not clear
+# on an earlier A0 layout, where holding the tree alone routed clean; the mcon report below names any unchanged net whose vias moved.
 set held [hold_nets [rule_nets $dirty]]
 detailed_route -output_drc $results/reports/eco_a1_drc.rpt -droute_end_iter $::env(ROUTE_END_ITERATION) \
     -no_pin_access -verbose 1
