@@ -672,7 +672,10 @@ wire broke the antenna rule at the OR2 input (met3 side-area ratio 2,541 against
 is relayed by five spare AND2 with both inputs tied together. Four of them, and the flag, take the spare diode
 of their cluster at their input. On the A0 layout of commit 60ef614 the flag's branch to the interrupt AND2
 (met2 ratio 588) and the interrupt term (met3 ratio 1,180) broke the side-area limit of 400 as well, and each
-takes one more spare diode. The change takes 22 spare cells in all.
+takes one more spare diode. On the A0 layout of commit ad341de the routes changed: the flag's diode is the one
+beside the interrupt AND2, the enable's new branch to that gate (met3 508), the fourth relay's input wire (met1
+782, 280 um of met1) and the set term at the reset gate (met3 1,577) take one spare diode each. The change takes
+25 spare cells in all.
 
 .. list-table::
    :header-rows: 1
