@@ -108,3 +108,10 @@ signoff-a1: $(RESULTS_A1)/6_final.odb $(RESULTS_A1)/6_final.gds $(RESULTS_A1)/6_
 		printf 'signoff run of A1 (%s): %s in %d s\n' "$(A1_CHANGES)" $$result $$(( $$(date +%s) - start )) | tee $(RESULTS_A1)/signoff_time.txt
 	$(MAKE) --no-print-directory a1-xor A1_CHANGES="$(A1_CHANGES)" RESULTS_A1=$(RESULTS_A1)
 	@grep -q ': pass in' $(RESULTS_A1)/signoff_time.txt
+
+# Hand-off views of A1, built by the same rules as A0's from the A1 layout
+# The A1 layout comes from the ECO stage above, never from the A0 stages, so its files are taken as they are.
+.PHONY: views-a1
+views-a1: $(RESULTS_A1)/6_final.odb $(RESULTS_A1)/6_final.gds $(RESULTS_A1)/6_final.v
+	$(MAKE) --no-print-directory views RESULTS=$(RESULTS_A1) \
+		-o $(RESULTS_A1)/6_final.odb -o $(RESULTS_A1)/6_final.gds -o $(RESULTS_A1)/6_final.v

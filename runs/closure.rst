@@ -185,8 +185,8 @@ runs one iteration before each detailed route, up to five times.
 Run of b26f780 (first round, 8 threads; 60ef614 changed only the number of rounds): 3,645 surplus diodes removed and 1,264 kept, 10 cells resized and 9
 buffers for 21 slew and 1 capacitance violations, 938 nets rerouted, then five antenna rounds adding 870, 234,
 74, 30 and 6 diodes. The router's markers at the end were 28, every one on a held H-tree net alone or against a
-supply net (the routed database before the round had none); they are artefacts of the held shapes as the router
-sees them, and the sign-off DRC below judges the real wires. The held router cannot clear such markers and runs
+supply net (the routed database before the round had none); the next section gives their cause, and the sign-off
+DRC below judges the real wires. The held router cannot clear such markers and runs
 all 20 iterations each time, so the round took 8,367 s against about 2,000 s before; the second round was
 therefore left out of this pass (``ECO_ROUNDS = 1``). Extracted with maximum RC, ``5_eco_1`` of this run has 0
 open nets (against 76).
@@ -194,6 +194,61 @@ open nets (against 76).
 A clean clone of b26f780 (``make signoff`` in one call, niced beside the other runs) rebuilt ``1_synth.v``,
 ``3_place.odb``, ``4_cts.odb``, ``5_1_grt.odb`` and ``5_route.odb`` byte for byte equal to the working build in 1 h
 52 min, and was stopped in the repair round to free the cores for sign-off; its whole wall time is not measured.
+
+Held nets, second form (commit ad341de)
+---------------------------------------
+
+Why the first form failed, found in sessions outside the flow on ``5_eco_1.odb`` of 60ef614:
+
+- The shorts are real and the router's own check sees them: ``drt::check_drc`` over a 20 by 14 um box at
+  (827, 1083) reported the same 15 markers with the tree nets held as special and without, among them met2
+  shorts of ``net11250`` along the met2 stub of ``clock_htree_0_112``, whose wire is the same in ``5_route`` and
+  ``5_eco_1`` while ``net11250`` was rerouted onto it.
+- The router loads the design once per session and afterwards only updates it. Pin access ran first, with every
+  tree net ordinary and routed; in the update the router keeps a net's old routing whenever the database calls
+  the net routed, which a special net always is. So inside the router the held nets stayed ordinary routed nets,
+  it ripped them up and rerouted them beside the repairs, and the database, which it does not write for a
+  special net, kept the old wires: where a neighbour took an old wire's place, the released database had a
+  short. The 1,127 met3 spacing markers that held every held route at 20 iterations most likely came from the
+  same double view (an exact-shape obstruction over the held wires in the same setting gave the same 1,127).
+- In the trial of the second form (below), run on that database with the 84 nets that sign-off named against
+  tree nets unwired, the router's check found no short at any of the 102 places that sign-off had named.
+
+The second form (``flow/held_nets.tcl``) takes each held net off its pins and ports, sets its wire and guides
+aside and covers every shape of the wire with a routing obstruction (li1 left out); the router has nothing of
+the net to route, treats the obstructions as fixed metal and keeps routed nets at the layer's spacing from them.
+Pin access needs no separate step. A round holds its nets once, before its first detailed route, and releases
+them after its last, so nothing about them changes between the router's runs. Trial (8 threads): 219 nets held
+under 8,599 obstructions, 84 nets unwired, routed to 0 markers in five iterations, 313 s.
+
+Run of ad341de (8 threads; ``5_route`` and every earlier stage unchanged, their hashes checked):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - What it did
+     - Router markers, iterations
+     - Wall time
+   * - ``5_4_eco`` (round 1)
+     - 3,645 surplus diodes removed, 1,264 kept; 938 nets changed, 929 unwired; 219 tree nets held under 8,582
+       obstructions; antenna rounds added 794, 243, 113 and 37 diodes, the fifth check found none
+     - 5,788 to 0 in five iterations in the first route; 0 after each antenna route
+     - 1,884 s (8,367 s with the first form)
+   * - ``5_6_eco`` (round 2, on ``5_eco_1`` extracted)
+     - before repair: setup +0.32 ns (ss), hold +0.10 ns (ff); 13 slew and 1 capacitance violations repaired by
+       9 resized cells and 8 buffers; 227 nets changed; one antenna round added 18 diodes
+     - 0 at the end
+     - 774 s
+   * - ``5_eco_1.odb``, ``scripts/check_clock.tcl`` run on its own
+     - insertion 3.717 ns, skew 0.527 ns at ss (limits 4.0 and 0.6 ns)
+     -
+     -
+
+On ``5_eco.odb`` of this run, extracted in a scratch session as the repair rounds do, the flow's own report
+(slow corner, maximum RC) shows 6 pins over the slew limit, all on one net (``wire16664`` driving
+``u_csf/quarter_sample_t[1]`` and four diodes, 2.59 ns) and one over the capacitance limit (``wire16664/X``);
+upsizing that driver one step cleared both in the same session. That step is not part of the flow.
 
 Final database of this pass (60ef614)
 -------------------------------------
