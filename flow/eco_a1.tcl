@@ -904,6 +904,73 @@ progress "[llength $bare] new pins take the access points of A0"
 global_route -end_incremental -allow_congestion -congestion_report_file $results/reports/congestion_eco_a1.rpt
 progress "global route done"
 
+# Give every rerouted net guides on li1 and met1 over each gcell that its pins touch
+# The detailed router routes a net only inside its guides and leaves a pin whose access point lies outside them
+# open, without a marker. On the A0 layout of commit ad341de the reset net net9687 (70 pins, rerouted for change
+# 2's reset gate) came back in three pieces: the global route reached u_regs/commit_request_seen/RESET_B in one
+# gcell, and the pin's met1 access point lies in the next one.
+set grid [$block getGCellGrid]
+set grid_x [$grid getGridX]
+set grid_y [$grid getGridY]
+proc gcell_span {lines low high} {
+    set from [lindex $lines 0]
+    set to [lindex $lines end]
+    foreach line $lines {
+        if {$line <= $low} {
+            set from $line
+        }
+    }
+    foreach line [lreverse $lines] {
+        if {$line >= $high} {
+            set to $line
+        }
+    }
+    if {$to <= $from} {
+        set to [expr {$from + [lindex $lines 1] - [lindex $lines 0]}]
+    }
+    return [list $from $to]
+}
+set li1 [[ord::get_db_tech] findLayer li1]
+set met1 [[ord::get_db_tech] findLayer met1]
+set met2 [[ord::get_db_tech] findLayer met2]
+set added_guides 0
+dict for {name net} $dirty {
+    # A net left with one pin (a spare's tie net whose loads the patch took) has no guides and is not routed
+    if {[$net getWire] ne "NULL" || [llength [$net getGuides]] == 0
+        || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+        continue
+    }
+    set have {}
+    foreach guide [$net getGuides] {
+        if {[$guide getLayer] in [list $li1 $met1]} {
+            set box [$guide getBox]
+            lappend have [list [$guide getLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    foreach iterm [$net getITerms] {
+        set pin [$iterm getBBox]
+        lassign [gcell_span $grid_x [$pin xMin] [$pin xMax]] x0 x1
+        lassign [gcell_span $grid_y [$pin yMin] [$pin yMax]] y0 y1
+        foreach layer [list $li1 $met1] via [list $met1 $met2] to_term {1 0} {
+            set covered 0
+            foreach entry $have {
+                lassign $entry guide_layer gx0 gy0 gx1 gy1
+                if {$guide_layer eq $layer && $gx0 <= $x0 && $gy0 <= $y0 && $gx1 >= $x1 && $gy1 >= $y1} {
+                    set covered 1
+                    break
+                }
+            }
+            if {!$covered} {
+                set guide [odb::dbGuide_create $net $layer $via [odb::new_Rect $x0 $y0 $x1 $y1] 0]
+                $guide setIsConnectedToTerm $to_term
+                lappend have [list $layer $x0 $y0 $x1 $y1]
+                incr added_guides
+            }
+        }
+    }
+}
+progress "$added_guides pin guides added on li1 and met1"
+
 # Take the metal fill off before detailed routing
 # The new wires are then routed against wires and cells alone, and the fill is made again by the same rules.
 set fills 0

@@ -22,7 +22,9 @@ for mode in MODES:
         with open(f"{results}/correlation/{mode}_{corner}.txt") as handle:
             fields = handle.read().split()
         flow = {"setup": float(fields[3]), "hold": float(fields[5])}
-        for kind in ("setup", "hold"):
+        # The flow's worst slack covers every check of its side, and sign-off reports recovery, removal and the
+        # output budgets apart from setup and hold: the figure to compare is the worst of them
+        for kind, extra in (("setup", ("recovery", "output_setup")), ("hold", ("removal", "output_hold"))):
             text = items.get(f"{kind}/{mode}/{name}")
             match = re.match(r"\s*(-?[0-9.]+) ns", text or "")
             if not match:
@@ -30,6 +32,16 @@ for mode in MODES:
                 failed = True
                 continue
             signoff = float(match.group(1))
+            for other in extra:
+                text = items.get(f"{other}/{mode}/{name}")
+                if text is None:
+                    continue
+                match = re.match(r"\s*(-?[0-9.]+) ns", text)
+                if not match:
+                    print(f"correlation: unreadable sign-off figure for {other}/{mode}/{name}: {text}")
+                    failed = True
+                    continue
+                signoff = min(signoff, float(match.group(1)))
             gap = flow[kind] - signoff
             verdict = "ok" if abs(gap) <= LIMIT else "FAIL"
             failed |= verdict == "FAIL"
