@@ -110,8 +110,11 @@ signoff-a1: $(RESULTS_A1)/6_final.odb $(RESULTS_A1)/6_final.gds $(RESULTS_A1)/6_
 	@grep -q ': pass in' $(RESULTS_A1)/signoff_time.txt
 
 # Hand-off views of A1, built by the same rules as A0's from the A1 layout
-# The A1 layout comes from the ECO stage above, never from the A0 stages, so its files are taken as they are.
+# The A1 layout comes from the ECO stage above, never from the A0 stages, so the inner make takes its files as
+# they are (-o), and therefore cannot see that they changed: views older than the A1 database are removed first.
 .PHONY: views-a1
 views-a1: $(RESULTS_A1)/6_final.odb $(RESULTS_A1)/6_final.gds $(RESULTS_A1)/6_final.v
+	@if [ -n "$$(find $(RESULTS_A1)/views -maxdepth 1 -type f ! -newer $(RESULTS_A1)/6_final.odb 2>/dev/null)" ]; then \
+		echo "views-a1: views older than $(RESULTS_A1)/6_final.odb removed"; rm -rf $(RESULTS_A1)/views; fi
 	$(MAKE) --no-print-directory views RESULTS=$(RESULTS_A1) \
 		-o $(RESULTS_A1)/6_final.odb -o $(RESULTS_A1)/6_final.gds -o $(RESULTS_A1)/6_final.v
