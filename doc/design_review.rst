@@ -75,8 +75,10 @@ reason for none, and the test or run that covers it. Bench runs are selected wit
        6.5 ns of slack at ss, and a group of 8 XOR2, 8 AND2 and 8 OR2 stands within 50 um of it
      - Placed timing of the quantizer stage in A0 and the A1 ECO run (timing, spare-gate count). The group of 10
        XOR2, 10 AND2 and 10 OR2 within 50 um is checked by ``scripts/check_spares.tcl`` (9, 10 and 9 on the final
-       database of e3b55e6). The A1 ECO trial on the previous final database measured the stage at +6.10 ns in A0,
-       below the 6.5 ns asked, and +2.26 ns in A1 (``runs/closure.rst``); not yet measured on e3b55e6
+       database of e3b55e6). The A1 ECO trial on an older final database measured the stage at +6.10 ns in A0
+       and +2.26 ns in A1. On the final database of ad341de, in a session of the project's own with sign-off's
+       ss parasitics and the ``func`` constraints: +6.43 ns in A0, below the 6.5 ns asked by 0.07 ns, and
+       +2.54 ns in A1 on the layout of 46fabb3 (``runs/closure.rst``)
    * - R8
      - A 140 um spare grid left logic beyond 100 um near the macros, 130 um for a cell beside the north halos
        between columns and up to 157 um along keep-out edges

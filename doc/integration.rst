@@ -485,7 +485,7 @@ A1 is the second stepping. Change 1 rounds the overlay code to nearest, and chan
 metal-only change, so every layer below mcon matches A0, and no cell is added or moved. Each change uses at most
 30 spare gates.
 
-A1 is taken from the signed-off A0 database (``build/pde/6_final.odb``) by ``make eco-a1``, which connects spare
+A1 is taken from the final A0 database (``build/pde/6_final.odb``) by ``make eco-a1``, which connects spare
 cells by the gate patches of the chosen changes in ``eco/`` (``flow/eco_a1.tcl``), checks that every instance keeps
 its master and place, reroutes only the changed nets on met1 to met4 with the pin access of A0, and fills metal
 again. ``A1_CHANGES=2`` leaves change 1 out, because the rounding waits for the customer's correlation against its
@@ -502,21 +502,17 @@ Open items
 The block is not signed off. The items below bear on integration. Each stands in ``signoff/pending`` (key in
 parentheses) or in the README until it is closed.
 
-- The flow of the current pass stops in global routing (``grt_antenna``). No routed database of the new clock
-  tree exists, so its routed insertion and skew, clock pin slew, setup, hold and electrical limits are unmeasured.
-- Core clock insertion and skew at ss are 6.20 ns and 1.20 ns on the last final database (flow of commit
-  f738d91), against 4.0 ns and 0.6 ns. The new tree gives 3.99 ns and 0.38 ns at the clock tree stage with
-  placement parasitics (``clock_insertion``).
-- Setup misses by 1.48 ns at ss on 14 endpoints in ``func`` on the last final database. Hold is met at every
-  corner (``pde:slack``).
-- Clock pin slew is 316 ps at tt against 150 ps on 201 of 11,235 pins (``pde:clocks``).
-- There are 17 slew and 10 capacitance misses at ss, worst at the port-1 data outputs of the curve macros (84 fF
-  against 27.6 fF) (``pde:electrical``).
-- Spare cells are 3.29% of the final cell area of the last final database, with 28 tree and repair cells beyond
-  100 um. The current pass places 5.27% of the placed cell area, not yet measured on a final database
+- Clock pin slew at tt is 289 ps against 150 ps on 229 of 11,322 clock pins of A0, on 19 leaf nets of the core
+  tree and the gated ``ctrl_clk`` subtree of the register block (``pde:clocks``). Core clock insertion and skew at
+  ss meet their limits (3.724 ns and 0.533 ns against 4.0 and 0.6 ns).
+- One net misses the capacitance limit at ss (``wire16664/X``, 140 fF against 81 fF), and its six loads the slew
+  limit (2.59 ns against 1.5 ns) (``pde:electrical``). Setup and hold are met in both modes at ss, tt and ff.
+- Spare cells are 4.53% of the final cell area against at most 4.5%; every logic cell stands within 100 um of one
   (``spare_share``).
 - The feed points of the static drop assume that your grid joins every met5 strap at both the west and the east
   edge.
 - The scan flush check traces the netlist and simulates no timing.
-- Revision A1: the ECO run on the final A0 database (``make eco-a1``), its XOR (``make a1-xor``) and the sign-off
-  of A1 have not been made. The ECO engine and the XOR script passed a probe patch on the previous A0 layout.
+- Revision A1: its whole sign-off fails on an open reset net (``net9687`` does not reach
+  ``u_regs/commit_request_seen/RESET_B``), and misses clock pin slew at tt and one more capacitance limit than A0
+  (``a1_signoff``). Its equivalence to A1's RTL (both variants), its frozen layers and its empty XOR below mcon
+  pass.

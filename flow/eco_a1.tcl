@@ -908,7 +908,8 @@ progress "global route done"
 # The detailed router routes a net only inside its guides and leaves a pin whose access point lies outside them
 # open, without a marker. On the A0 layout of commit ad341de the reset net net9687 (70 pins, rerouted for change
 # 2's reset gate) came back in three pieces: the global route reached u_regs/commit_request_seen/RESET_B in one
-# gcell, and the pin's met1 access point lies in the next one.
+# gcell, and the pin's met1 access point lies in the next one. With these guides (commit 46fabb3) sign-off still
+# found that pin unreached, so the guides are not the whole cause, which is not yet found.
 set grid [$block getGCellGrid]
 set grid_x [$grid getGridX]
 set grid_y [$grid getGridY]

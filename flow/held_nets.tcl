@@ -19,7 +19,7 @@
 # when the database still calls the net routed, which a special net always is: the held nets stayed ordinary
 # routed nets inside the router, which ripped them up and rerouted them, while the database kept the old wires.
 # Sign-off then found 43 shorts and 77 spacing markers where neighbours had taken the old wires' place, and the
-# router ran every iteration on 1,127 met3 spacing markers between the held wires and their own copies. In a trial
+# router ran every iteration on 1,127 met3 spacing markers, most likely from the same double view. In a trial
 # on that database (84 neighbour nets unwired, 219 nets held) the second form routed to no marker in five
 # iterations and 313 seconds.
 

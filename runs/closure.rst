@@ -250,6 +250,103 @@ On ``5_eco.odb`` of this run, extracted in a scratch session as the repair round
 ``u_csf/quarter_sample_t[1]`` and four diodes, 2.59 ns) and one over the capacitance limit (``wire16664/X``);
 upsizing that driver one step cleared both in the same session. That step is not part of the flow.
 
+Final database of ad341de
+-------------------------
+
+``make signoff`` on ``6_final.odb`` of ad341de, 05:22 to 07:14 (6,725 s, 8 jobs, beside the A1 runs):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Figure
+     - Run
+   * - ``signoff run signoff/pde.toml``
+     - SIGNOFF FAIL, 24 checks passed. Routing, DRC and LVS: each failed only on its stale pending row (the
+       43 shorts, 77 spacing markers and routing violations of 60ef614 are gone); rows removed. Open: clocks,
+       clock pin slew at tt 289 ps on 229 of 11,322 pins; electrical, one net at ss (``wire16664/X`` 140 fF
+       against 81 fF, its six loads 2.59 ns against 1.5 ns). Slack 45 of 45 (setup +0.319 ns at ss, hold
+       +0.093 ns at ff), IR drop 0.508% and 0.509%, power 135.1 mW, bench 16 of 16, gate-level simulation 24 of
+       24, mutants 29 of 30 and 20 of 20
+     - ``make signoff``
+   * - Clock insertion and skew at ss
+     - 3.724 ns, 0.533 ns
+     - ``make clock-check`` on ``6_final.odb``
+   * - Spare cells
+     - 35,184 um2, 4.53% of 776,428 um2 (fail, limit 4.5%); farthest logic cell 95.2 um; quantizer group 9 XOR2,
+       10 AND2, 9 OR2
+     - ``scripts/check_spares.tcl``
+   * - Scan flush, reset X, floorplan
+     - pass (8 chains, 11,320 flip-flops, no mismatch)
+     - ``make scan-flush``, ``make reset-x``, ``scripts/check_floorplan.tcl``
+   * - Quantizer stage setup at ss (review row R7)
+     - +6.43 ns into ``u_diff/code[4]`` (asked 6.5 ns)
+     - own session: sign-off's ss SPEF, ``constraints/func.sdc``, ``report_checks -to u_diff/code*/D``
+
+The clock pin slew misses sit on 19 leaf nets (tt, sign-off's tt SPEF, own session): 11 leaf buffers that the tree
+stage stepped down to ``clkbuf_8`` for balance, with 9 to 13 registers (151 to 195 ps), 6 ``clkbuf_16`` leaves of
+14 to 24 registers (151 to 194 ps) and the two leaf nets of the gated ``ctrl_clk`` subtree ``u_regs/access_clk``
+(clock tree synthesis with clustering, 289 ps). The step-down rule of the tree stage assumes that a ``clkbuf_8``
+serves up to 12 registers; the routed leaves show that it does not where they spread.
+
+Correlation of flow and sign-off timing on this final database (``make correlation``; each flow figure from a
+session of ``scripts/timing_correlation.tcl`` with the corner's extraction and one mode's constraints, limit
+50 ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup, flow / sign-off (ns)
+     - Hold, flow / sign-off (ns)
+   * - func
+     - ss
+     - 0.319 / 0.319
+     - 0.414 / 0.414 (removal)
+   * - func
+     - tt
+     - 3.279 / 3.279
+     - 0.222 / 0.222
+   * - func
+     - ff
+     - 3.830 / 3.830
+     - 0.093 / 0.093
+   * - shift
+     - ss
+     - 4.752 / 4.752
+     - 0.606 / 0.606
+   * - shift
+     - tt
+     - 7.940 / 7.940
+     - 0.222 / 0.222
+   * - shift
+     - ff
+     - 9.188 / 9.188
+     - 0.093 / 0.093
+
+The first comparison failed on func at ss (flow 0.414 ns, sign-off hold 0.606 ns): the flow's worst slack of the
+min side includes the removal check of ``u_regs/gain2[5]`` (0.414 ns), which sign-off reports as ``removal``.
+``scripts/correlation.py`` now compares with the worst of sign-off's hold, removal and output-hold figures (setup,
+recovery and output-setup on the max side); with that, all twelve agree within 1 ps, and with the removal figure
+changed by 0.1 ns in a copy of the report it prints FAIL and exits 1.
+
+Revision A1 on this final. The patches of 6d6cda7 routed with no router marker (the hold no longer lets the
+tree move), but sign-off's antenna check named three nets (the flag's branch to the interrupt AND2, met2 589; the
+enable's branch to it, met3 508; the fourth relay's input, 280 um of met1 at 782). The patches of 5c07d0d (25 and
+25 spare cells) move and add diodes; a fourth net (the set term, met3 1,577) came up on the way and took one.
+Then: 0 markers, 0 antenna violations. The whole A1 sign-off on that layout found ``net9687``, the 70-pin reset
+net that change 2 extends and the ECO therefore reroutes whole, in 3 pieces: ``u_regs/commit_request_seen/RESET_B``
+not reached. Its global route covers the pin's left gcell, and the pin's met1 access point lies in the next one,
+so 46fabb3 adds li1 and met1 guides over every gcell that a rerouted net's pins touch (167 guides). The ECO again
+routed to 0 markers and 0 antenna violations, and a scratch extraction showed no open net, but the whole A1
+sign-off (3,936 s) found the same pin unreached (4 pieces). The cause is not found; the scratch check does not see
+a pin that has no wire at all. Other A1 results of that run: slack 45 of 45, equiv 6 of 6, frozen 9 of 9, DRC and
+antenna pass, clocks 247 pins at tt, electrical 12 slew and 2 capacitance pins (``u_diff/de_value[0]`` 109 fF),
+XOR below mcon empty; quantizer stage +2.54 ns at ss (own session, sign-off's parasitics). The variant with change
+2 alone (same patches and ECO) passed equiv 6 of 6, frozen 9 of 9, antenna and its XOR, and its LVS (``signoff run --only``) failed on the same
+open of ``net9687`` (4 pieces).
+
 Final database of this pass (60ef614)
 -------------------------------------
 

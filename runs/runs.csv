@@ -31,3 +31,14 @@ a1 eco every net held,b26f780 (uncommitted draft),A1 ECO on the previous A0 fina
 a1 eco old patches,60ef614,A1 ECO on final of 60ef614 (make eco-a1 and eco-a1-c2),,,,,2,,patches of e3b55e6: 4 antenna violations (3 for change 2 alone) and 2 met1 markers against held clock_htree_3_138; led to the diodes of 6d6cda7
 whole sign-off,60ef614,final (make signoff started 00:45; unfinished at landing),pass,,pass,,77,776348,slack 45/45 pass; lvs 43 shorts and routing violations all on held tree nets; drc 77 spacing; clocks 216 pins over 150 ps at tt; electrical 115 slew and 6 cap pins at ss
 a1 whole sign-off,60ef614,A1 on patches of e3b55e6 (unfinished at landing),,,,,,,lock design size structure equiv 6/6 frozen 9/9 passed before landing
+hold trial obstructions grown,60ef614 (uncommitted draft),5_eco_1 with 84 neighbour nets unwired (scratch),,,,,1127,,held nets special after pin access with obstructions grown by the rule's extra spacing: 1127 met3 spacing markers through iteration 16 as with the first form
+hold trial obstructions exact,60ef614 (uncommitted draft),5_eco_1 with 84 neighbour nets unwired (scratch),,,,,33,,same with exact obstructions: 1127 markers again then 33 at the end; the router keeps its pin-access copy of the held nets
+hold trial pins off,60ef614 (uncommitted draft),5_eco_1 with 84 neighbour nets unwired (scratch),,,,,0,,second form (pins off under obstructions): 0 markers in five iterations in 313 s; no short at the 102 places sign-off named
+repair round 1 second hold,ad341de,repair after routing (5_4_eco),,,,,0,,1884 s; 938 nets changed; diodes 3645 removed 1264 kept then 794+243+113+37
+repair round 2 second hold,ad341de,repair after routing (5_6_eco),0.32,0.00,0.10,,0,,774 s; 13 slew and 1 cap repaired; 227 nets changed; 18 diodes
+whole sign-off,ad341de,final (make signoff 05:22 to 07:14),0.319,,0.093,,0,776428,SIGNOFF FAIL: routing drc lvs fail only on stale pending rows; open clocks (229 pins at tt) and electrical (1 net); spares 4.53% fail; clock 3.724/0.533 ns
+a1 eco patches 6d6cda7,ad341de,A1 ECO on final of ad341de,,,,,0,,0 router markers; sign-off antenna: 3 nets (met3 508 met2 589 met1 782)
+a1 eco patches 5c07d0d,ad341de,A1 ECO on final of ad341de,,,,,0,,0 markers 0 antenna; whole A1 sign-off: net9687 open in 3 pieces (pin access point outside its guides)
+a1 eco pin guides,46fabb3,A1 ECO on final of ad341de,,,,,0,,167 pin guides added; 0 markers 0 antenna; scratch extraction 0 open nets but sign-off still finds net9687 open
+a1 whole sign-off,46fabb3,A1 on final of ad341de (make signoff-a1),,,,,,,"SIGNOFF FAIL 3936 s: lvs routing parasitics on net9687 open (4 pieces, commit_request_seen RESET_B); clocks 247 pins; electrical 12 slew 2 cap; equiv frozen drc antenna slack XOR pass"
+a1 c2 checks,46fabb3,change 2 alone on final of ad341de (signoff --only),,,,,,,"equiv 6/6 frozen 9/9 antenna pass; lvs fails on net9687 open; XOR below mcon PASS"

@@ -4,16 +4,34 @@ pde,bench_overlay_latency_cycles,19
 pde,bench_pairs_per_kcycle,1000
 pde,bench_stream_end_ns,627147
 pde,bench_stream_start_ns,259370
-pde,cell_area_um2,776348
+pde,cell_area_um2,776428
 pde,core_area_um2,6.90939e+06
 pde,die_area_um2,7.08664e+06
-pde,excepted_endpoints,2114
+pde,excepted_endpoints,2112
 pde,exceptions,14
-pde,hold_slack_ns,0.096953
+pde,hold_slack_ns,0.092951
 pde,max_delays_ns,11.2
 pde,period_ns,11.223
-pde,power_mw,135.05
-pde,setup_slack_ns,0.311658
+pde,power_mw,135.105
+pde,setup_slack_ns,0.318735
 pde,synth_cells,74881
-pde,timed_endpoints,48324
-pde,wire_length_um,3.45657e+06
+pde,timed_endpoints,48323
+pde,wire_length_um,3.46338e+06
+pde_a1,bench_cycles,32768
+pde_a1,bench_overlay_latency_cycles,19
+pde_a1,bench_pairs_per_kcycle,1000
+pde_a1,bench_stream_end_ns,627147
+pde_a1,bench_stream_start_ns,259370
+pde_a1,cell_area_um2,776428
+pde_a1,core_area_um2,6.90939e+06
+pde_a1,die_area_um2,7.08664e+06
+pde_a1,excepted_endpoints,2118
+pde_a1,exceptions,14
+pde_a1,hold_slack_ns,0.092964
+pde_a1,max_delays_ns,11.2
+pde_a1,period_ns,11.223
+pde_a1,power_mw,135.116
+pde_a1,setup_slack_ns,0.318848
+pde_a1,synth_cells,74895
+pde_a1,timed_endpoints,48325
+pde_a1,wire_length_um,3.46722e+06
