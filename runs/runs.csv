@@ -42,4 +42,4 @@ a1 eco patches 5c07d0d,ad341de,A1 ECO on final of ad341de,,,,,0,,0 markers 0 ant
 a1 eco pin guides,46fabb3,A1 ECO on final of ad341de,,,,,0,,167 pin guides added; 0 markers 0 antenna; scratch extraction 0 open nets but sign-off still finds net9687 open
 a1 whole sign-off,46fabb3,A1 on final of ad341de (make signoff-a1),,,,,,,"SIGNOFF FAIL 3936 s: lvs routing parasitics on net9687 open (4 pieces, commit_request_seen RESET_B); clocks 247 pins; electrical 12 slew 2 cap; equiv frozen drc antenna slack XOR pass"
 a1 c2 checks,46fabb3,change 2 alone on final of ad341de (signoff --only),,,,,,,"equiv 6/6 frozen 9/9 antenna pass; lvs fails on net9687 open; XOR below mcon PASS"
-a1 eco reset from net9688,46fabb3 (uncommitted patch trial),A1 ECO on final of ad341de,,,,,0,,reset gate fed from the 12-pin reset branch net9688: 0 markers; sign-off --only: routing passes (no open), antenna fails on net9688 (met2 508 at spare_406_and2/A); patch not committed
+a1 eco reset from net9688,46fabb3 (uncommitted patch trial),A1 ECO on final of ad341de,,,,,0,,reset gate fed from the 12-pin reset branch net9688: 0 markers; sign-off --only: LVS and routing pass (no open), antenna fails on net9688 (met2 508 at spare_406_and2/A); patch not committed
