@@ -43,3 +43,5 @@ a1 eco pin guides,46fabb3,A1 ECO on final of ad341de,,,,,0,,167 pin guides added
 a1 whole sign-off,46fabb3,A1 on final of ad341de (make signoff-a1),,,,,,,"SIGNOFF FAIL 3936 s: lvs routing parasitics on net9687 open (4 pieces, commit_request_seen RESET_B); clocks 247 pins; electrical 12 slew 2 cap; equiv frozen drc antenna slack XOR pass"
 a1 c2 checks,46fabb3,change 2 alone on final of ad341de (signoff --only),,,,,,,"equiv 6/6 frozen 9/9 antenna pass; lvs fails on net9687 open; XOR below mcon PASS"
 a1 eco reset from net9688,46fabb3 (uncommitted patch trial),A1 ECO on final of ad341de,,,,,0,,reset gate fed from the 12-pin reset branch net9688: 0 markers; sign-off --only: LVS and routing pass (no open), antenna fails on net9688 (met2 508 at spare_406_and2/A); patch not committed
+correlation,ad341de,final (make correlation after make signoff),0.319,,0.093,,,,"first compare FAIL on func ss hold (flow 0.414 is a removal check, sign-off hold 0.606); after scripts/correlation.py took the worst of hold/removal/output-hold (46fabb3) 12 of 12 within 1 ps"
+r7 quantizer slack,ad341de,final A0 and A1 (own session with sign-off ss SPEF),6.43,,,,,,"A0 +6.43 ns into u_diff/code[4] (asked 6.5); A1 +2.58 ns on layout of 5c07d0d and +2.54 ns on layout of 46fabb3"
