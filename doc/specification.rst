@@ -483,17 +483,25 @@ Below the H-tree every sink sees the same three stages:
    * - Region driver
      - A ``clkinv_16`` at the centre of up to 24 loads of its region, fed by the last H-tree level
    * - Clock gate
-     - Each ``core_clk`` gate is cloned for every group of up to 24 of its registers in a region, and each clone
+     - Each ``core_clk`` gate is cloned for every leaf group of its registers in a region, and each clone
        stands beside the one leaf buffer that it drives. Ungated registers and SRAM clock pins have a balance
        buffer in this place
    * - Leaf buffer
-     - A ``clkbuf_16`` at the centre of up to 24 registers, or one SRAM clock pin
+     - A ``clkbuf_16`` at the centre of a leaf group, or of one SRAM clock pin. A leaf group holds up to 24
+       registers whose box spans at most 220 um of width and height together (``CTS_LEAF_SPAN``)
 
 The tree is then balanced against its latest leaf group. Clock gates step down from ``sdlclkp_4`` to
 ``sdlclkp_1``, balance buffers step through ``clkbuf`` and ``clkdlybuf4s`` sizes, and a leaf buffer with at most
-12 registers may become a ``clkbuf_8``. Where that is not enough, as in regions with few registers, a delay cell
-goes in front of the leaf buffer. No delay cell drives a clock pin, so every register sees the sharp edge of a
-leaf buffer, and every clock pin stays within 150 ps of slew at tt.
+12 registers spanning at most 180 um together (``CTS_STEP_SPAN``) may become a ``clkbuf_8``. Where that is not
+enough, as in regions with few registers, a delay cell goes in front of the leaf buffer. No delay cell drives a
+clock pin, so every register sees the sharp edge of a leaf buffer, and every clock pin stays within 150 ps of
+slew at tt.
+
+The two span bounds come from the final database of the previous tree (commit ad341de, sign-off's tt
+parasitics), which held leaf groups of up to 24 registers with no span bound and missed the slew limit on 229
+clock pins: ``clkbuf_16`` leaves spanning up to 250 um gave at most 137 ps, and 7 of the 118 wider ones 151 to
+194 ps; ``clkbuf_8`` leaves of up to 12 registers within 200 um gave at most 129 ps, and 10 of the 39 wider ones
+151 to 195 ps. The slew at ss was 1.5 to 1.7 times that at tt on every leaf.
 
 Insertion budget
 ----------------
@@ -569,8 +577,13 @@ SRAM clock pins are balanced with the registers that capture their half-cycle re
 which leaves about 4.7 ns for the wire to the capture registers, their setup and the 0.34 ns setup uncertainty.
 This figure is an estimate, because the macros have a typical-corner timing model only.
 
-``ctrl_clk`` has a local tree in the northwest, over the register block. Clock gates are ``sdlclkp`` cells and
-gate pipeline stage groups, tile accumulators and register banks. Valid bits and control stay on the free clock.
+``ctrl_clk`` has a local tree in the northwest, over the register block, built by the tree builder with clusters
+of up to 24 registers within 100 um. The builder clusters no registers on a gated net of few sinks: the 51
+registers behind ``u_regs/access_clk`` lie over 306 x 810 um, and two of its leaves spanned 868 and 619 um and
+gave 289 ps at tt. A control leaf whose registers span more than 220 um of width and height together is therefore
+halved like a core leaf group, and each further part gets a copy of the leaf buffer fed from the same net, so
+every register keeps the same number of stages. Clock gates are ``sdlclkp`` cells and gate pipeline stage groups,
+tile accumulators and register banks. Valid bits and control stay on the free clock.
 
 Power grid
 ==========

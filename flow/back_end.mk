@@ -7,6 +7,8 @@ export CTS_TRUNK_SEGMENT = 1350
 export CTS_REGION_LOADS = 24
 export CTS_DRIVER_LEAVES = 1
 export CTS_LEAF_SIZE = 24
+export CTS_LEAF_SPAN = 220
+export CTS_STEP_SPAN = 180
 export CTS_LEAF_CELL = sky130_fd_sc_hd__clkbuf_16
 export CTS_BALANCE_CELL = sky130_fd_sc_hd__clkbuf_8
 export CTS_BALANCE_LADDER = sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_2 \
@@ -62,7 +64,7 @@ $(KLAYOUT_TECH): $(PLATFORM_DIR)/sky130hd.lyt $(TECH_LEF) $(CELL_LEF) $(SRAM_VIE
 
 # Clock tree with repair at both corners
 $(RESULTS)/4_cts.hash: FORCE
-	$(call input_hash,flow/cts.tcl $(COMMON),$(KIT_VARS) $(CTS_TREE_CELL) $(CTS_HTREE_LEVELS) $(CTS_TRUNK_SEGMENT) $(CTS_REGION_LOADS) $(CTS_DRIVER_LEAVES) $(CTS_LEAF_SIZE) $(CTS_LEAF_CELL) $(CTS_BALANCE_CELL) $(CTS_BALANCE_LADDER) $(CTS_BALANCE_TOLERANCE) $(CTS_DELAY_STEP) $(SETUP_MARGIN) $(HOLD_MARGIN) $(THREADS))
+	$(call input_hash,flow/cts.tcl $(COMMON),$(KIT_VARS) $(CTS_TREE_CELL) $(CTS_HTREE_LEVELS) $(CTS_TRUNK_SEGMENT) $(CTS_REGION_LOADS) $(CTS_DRIVER_LEAVES) $(CTS_LEAF_SIZE) $(CTS_LEAF_SPAN) $(CTS_STEP_SPAN) $(CTS_LEAF_CELL) $(CTS_BALANCE_CELL) $(CTS_BALANCE_LADDER) $(CTS_BALANCE_TOLERANCE) $(CTS_DELAY_STEP) $(SETUP_MARGIN) $(HOLD_MARGIN) $(THREADS))
 
 $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(RESULTS)/4_cts.hash
 	$(call run_stage,4_cts,$(OPENROAD) flow/cts.tcl)
@@ -89,10 +91,10 @@ $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb $(RESULTS)/5_route.hash
 	$(call run_stage,5_2_route,ROUTE_STEP=detail $(OPENROAD) flow/route.tcl)
 
 # Timing repair on the routed database with extracted parasitics
-$(RESULTS)/5_eco.hash: FORCE
+$(RESULTS)/5_eco_1.hash: FORCE
 	$(call input_hash,flow/eco.tcl flow/macro_edge.tcl flow/held_nets.tcl $(COMMON),$(KIT_VARS) $(ROUTE_END_ITERATION) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(CLOCK_TRIM_TARGET) $(RCX_RULES_MAX) $(RCX_RULES_MIN) $(THREADS))
 
-$(RESULTS)/5_eco_1.odb: $(RESULTS)/5_route.odb $(RESULTS)/5_eco.hash
+$(RESULTS)/5_eco_1.odb: $(RESULTS)/5_route.odb $(RESULTS)/5_eco_1.hash
 	$(call run_stage,5_3_extract,ECO_STEP=extract ECO_FROM=5_route $(OPENROAD) flow/eco.tcl)
 	$(call run_stage,5_4_eco,ECO_STEP=repair ECO_FROM=5_route ECO_TO=5_eco_1 $(OPENROAD) flow/eco.tcl)
 
@@ -107,13 +109,23 @@ ECO_ROUNDS = 2
 $(RESULTS)/5_eco_2.hash: FORCE
 	$(call input_hash,flow/eco.tcl flow/macro_edge.tcl flow/held_nets.tcl $(COMMON),$(KIT_VARS) $(ROUTE_END_ITERATION) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(CLOCK_TRIM_TARGET) $(RCX_RULES_MAX) $(RCX_RULES_MIN) $(ECO_ROUNDS) $(THREADS))
 
-$(RESULTS)/5_eco.odb: $(RESULTS)/5_eco_1.odb $(RESULTS)/5_eco_2.hash
+$(RESULTS)/5_eco_2.odb: $(RESULTS)/5_eco_1.odb $(RESULTS)/5_eco_2.hash
 ifeq ($(ECO_ROUNDS),2)
 	$(call run_stage,5_5_extract,ECO_STEP=extract ECO_FROM=5_eco_1 $(OPENROAD) flow/eco.tcl)
-	$(call run_stage,5_6_eco,ECO_STEP=repair ECO_FROM=5_eco_1 ECO_TO=5_eco $(OPENROAD) flow/eco.tcl)
+	$(call run_stage,5_6_eco,ECO_STEP=repair ECO_FROM=5_eco_1 ECO_TO=5_eco_2 $(OPENROAD) flow/eco.tcl)
 else
 	cp $< $@
 endif
+
+# Electrical step: the last round's wires extracted, the drivers of slew and capacitance violators upsized
+# A round's repair_design buffers long nets, and the new nets are judged by wire load until they are routed and
+# extracted, so a round can leave a violator that only this step sees.
+$(RESULTS)/5_eco.hash: FORCE
+	$(call input_hash,flow/eco.tcl flow/macro_edge.tcl flow/held_nets.tcl $(COMMON),$(KIT_VARS) $(ROUTE_END_ITERATION) $(RCX_RULES_MAX) $(RCX_RULES_MIN) $(THREADS))
+
+$(RESULTS)/5_eco.odb: $(RESULTS)/5_eco_2.odb $(RESULTS)/5_eco.hash
+	$(call run_stage,5_7_extract,ECO_STEP=extract ECO_FROM=5_eco_2 $(OPENROAD) flow/eco.tcl)
+	$(call run_stage,5_8_electrical,ECO_STEP=electrical ECO_FROM=5_eco_2 ECO_TO=5_eco $(OPENROAD) flow/eco.tcl)
 
 # Fillers, metal fill, netlist and DEF
 $(RESULTS)/6_final.hash: FORCE

@@ -39,19 +39,20 @@ proc centroid {points} {
 
 # Split located items into groups of at most size by halving along the longer side
 # Items are {object x y}. The groups come out in the order of the cuts, so neighbours in the list lie close.
-proc bisect {items size} {
-    if {[llength $items] <= $size} {
-        return [list $items]
-    }
+# A group whose box is wider and taller than span together (half its perimeter) is halved too, whatever its size.
+proc bisect {items size {span ""}} {
     set xs [lmap item $items {lindex $item 1}]
     set ys [lmap item $items {lindex $item 2}]
     set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
     set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $items] <= $size && ($span eq "" || [llength $items] < 2 || $width + $height <= $span)} {
+        return [list $items]
+    }
     set index [expr {$width >= $height ? 1 : 2}]
     set sorted [lsort -integer -index $index $items]
-    set parts [expr {int(ceil([llength $items] / double($size)))}]
+    set parts [expr {max(2, int(ceil([llength $items] / double($size))))}]
     set cut [expr {int(ceil($parts / 2.0)) * [llength $items] / $parts}]
-    return [concat [bisect [lrange $sorted 0 $cut-1] $size] [bisect [lrange $sorted $cut end] $size]]
+    return [concat [bisect [lrange $sorted 0 $cut-1] $size $span] [bisect [lrange $sorted $cut end] $size $span]]
 }
 
 # Move a point out of every macro and its halo, to the nearest edge
@@ -173,8 +174,11 @@ proc add_leaves {group feed} {
 }
 
 # Split a region's registers into leaf groups, and the leaf groups into runs for one driver each
+# A leaf group also spans at most CTS_LEAF_SPAN um of width and height together. On the final database of the
+# previous tree (sign-off's tt parasitics), clkbuf_16 leaves whose registers spanned up to 250 um gave at most
+# 137 ps at their clock pins, and 6 of the 68 that spanned more passed 150 ps (up to 194 ps).
 proc driver_runs {items} {
-    set leaves [bisect $items $::leaf_size]
+    set leaves [bisect $items $::leaf_size [um $::env(CTS_LEAF_SPAN)]]
     set runs {}
     for {set first 0} {$first < [llength $leaves]} {incr first $::env(CTS_DRIVER_LEAVES)} {
         lappend runs [lrange $leaves $first [expr {$first + $::env(CTS_DRIVER_LEAVES) - 1}]]
@@ -391,6 +395,57 @@ clock_tree_synthesis -clk_nets [join $ctrl_nets " "] \
     -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
     -root_buf sky130_fd_sc_hd__clkbuf_16 -sink_clustering_enable -apply_ndr none \
     -sink_clustering_size $::env(CTS_LEAF_SIZE) -sink_clustering_max_diameter 100
+
+# Split the control clock's wide leaves
+# The tree builder clusters no registers on a gated net of few sinks: behind u_regs/access_clk (51 registers over
+# 306 x 810 um) it stopped its H-tree at leaves of up to 15 registers, and two of them spanned 868 and 619 um and
+# gave 289 ps at tt. A leaf net whose registers span more than CTS_LEAF_SPAN um of width and height together is
+# cut by the core tree's halving, and each further part gets a copy of the leaf buffer, fed from the same net, so
+# that every register keeps the same number of stages. The builder's dummy loads (clkload*) go with their part.
+set split_count 0
+foreach net [$block getNets] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [string match clock_* [$net getName]]} {
+        continue
+    }
+    set leaf [$driver getInst]
+    if {![string match sky130_fd_sc_hd__clkbuf_* [[$leaf getMaster] getName]]} {
+        continue
+    }
+    set items {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            lappend items [list $iterm {*}[centre [[$iterm getInst] getBBox]]]
+        }
+    }
+    set others [lmap item $items {
+        set iterm [lindex $item 0]
+        if {[string match clkload* [[$iterm getInst] getName]] || [[$iterm getMTerm] getName] eq "CLK"} {
+            continue
+        }
+        set iterm
+    }]
+    if {![llength $items] || [llength $others]} {
+        continue
+    }
+    set parts [bisect $items [llength $items] [um $::env(CTS_LEAF_SPAN)]]
+    if {[llength $parts] < 2} {
+        continue
+    }
+    set feed [[$leaf findITerm A] getNet]
+    move_cell $leaf {*}[centroid [lmap item [lindex $parts 0] {lrange $item 1 2}]]
+    foreach group [lrange $parts 1 end] {
+        incr split_count
+        set part [add_net [$net getName]_split_$split_count]
+        add_cell [$leaf getName]_split_$split_count [$leaf getMaster] {*}[centroid [lmap item $group {lrange $item 1 2}]] $feed $part
+        foreach item $group {
+            [lindex $item 0] disconnect
+            [lindex $item 0] connect $part
+        }
+    }
+    puts "Control clock: [$net getName] ([llength $items] registers) split in [llength $parts]"
+}
+puts "Control clock: $split_count leaf buffers added by the split"
 set_propagated_clock [all_clocks]
 detailed_placement
 
@@ -439,16 +494,36 @@ set ladders [dict create \
     leaf {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8} \
     gate {sky130_fd_sc_hd__sdlclkp_4 sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_1} \
     balance $::env(CTS_BALANCE_LADDER)]
-# A leaf buffer steps down to clkbuf_8 only for up to 12 registers. Smaller leaves buy almost no delay, and
-# clkbuf_2 with three registers 100 um apart already passes 150 ps of slew at tt.
+# A leaf buffer steps down to clkbuf_8 only for up to 12 registers within CTS_STEP_SPAN um of width and height
+# together. Smaller leaves buy almost no delay, and clkbuf_2 with three registers 100 um apart already passes
+# 150 ps of slew at tt. On the final database of the previous tree, clkbuf_8 leaves of up to 12 registers within
+# 200 um gave at most 129 ps at tt, and 10 of the 39 wider ones 151 to 195 ps.
+proc sink_span {net} {
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            lassign [centre [[$iterm getInst] getBBox]] x y
+            lappend xs $x
+            lappend ys $y
+        }
+    }
+    if {[llength $xs] < 2} {
+        return 0
+    }
+    return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
 proc slow_down {inst ladder} {
     set names [dict get $::ladders $ladder]
     set index [lsearch $names [[$inst getMaster] getName]]
     if {$index < 0 || $index == [llength $names] - 1} {
         return 0
     }
-    if {$ladder eq "leaf" && [llength [[[$inst findITerm X] getNet] getITerms]] - 1 > 12} {
-        return 0
+    if {$ladder eq "leaf"} {
+        set net [[$inst findITerm X] getNet]
+        if {[llength [$net getITerms]] - 1 > 12 || [sink_span $net] > [um $::env(CTS_STEP_SPAN)]} {
+            return 0
+        }
     }
     $inst swapMaster [$::db findMaster [lindex $names [expr {$index + 1}]]]
     return 1

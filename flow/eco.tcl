@@ -136,10 +136,78 @@ foreach inst $kept {
 }
 puts "Antenna diodes: $surplus removed, [llength $kept] kept"
 
+# Drivers of the pins over the slew or capacitance limit, read from the checker's report
+# A report line that names a pin the session cannot find stops the stage, so that no violator goes unseen.
+proc electrical_violators {} {
+    set file [file join $::results reports electrical_violators.rpt]
+    report_check_types -max_slew -max_capacitance -violators > $file
+    set channel [open $file]
+    set drivers [dict create]
+    while {[gets $channel line] >= 0} {
+        if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> name]} {
+            continue
+        }
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} {
+            error "electrical violator $name not found"
+        }
+        if {[get_property $pin direction] ne "output"} {
+            set pin [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+        }
+        if {[llength $pin] == 1} {
+            dict set drivers [get_full_name [get_cells -of_objects $pin]] 1
+        }
+    }
+    close $channel
+    return [dict keys $drivers]
+}
+
+# Upsize the drivers of slew and capacitance violators, one drive strength a step, up to three steps
+# Upsizing keeps every net and its extracted wires, so each step is judged on the routed parasitics. Buffering
+# would make new nets, which the session can only estimate by wire load (EST-0027): the second round's
+# repair_design put a clkbuf_1 on a net of 140 fF in this way, and sign-off found it at 2.59 ns against 1.5 ns.
+proc upsize_violators {} {
+    set resized [dict create]
+    for {set step 1} {$step <= 3} {incr step} {
+        set drivers [electrical_violators]
+        set changed 0
+        foreach name $drivers {
+            set cell [get_cells $name]
+            set master [get_property $cell ref_name]
+            if {![regexp {^(sky130_fd_sc_hd__[a-z0-9]+)_([0-9]+)$} $master -> family size]} {
+                puts "Electrical: $name ($master) has no larger size"
+                continue
+            }
+            set next ""
+            foreach candidate [lsort -integer [lmap lib [get_lib_cells -quiet */${family}_*] {regsub {.*_} [get_name $lib] {}}]] {
+                if {$candidate > $size && ![get_property [lindex [get_lib_cells */${family}_$candidate] 0] dont_use]} {
+                    set next ${family}_$candidate
+                    break
+                }
+            }
+            if {$next eq ""} {
+                puts "Electrical: $name ($master) has no larger size"
+                continue
+            }
+            replace_cell $cell [lindex [get_lib_cells */$next] 0]
+            dict set resized $name $next
+            incr changed
+        }
+        puts "Electrical: step $step, [llength $drivers] drivers of violators, $changed upsized"
+        if {$changed == 0} {
+            break
+        }
+    }
+    dict for {name master} $resized {
+        puts "Electrical: $name now $master"
+    }
+}
+
 # Speed up the latest core clock branches
 # The tree is balanced on placement parasitics, and the routed wires left a few branches of delay cells late
 # (4.10 ns at global route against 3.99 ns at the tree stage). Each sink later than the target takes the first
 # delay or balance cell on its way from the region driver one step faster along the ladder.
+# The electrical step after the last round changes no clock cell.
 sta::worst_slack_cmd max
 set ladder $::env(CTS_BALANCE_LADDER)
 set trimmed [dict create]
@@ -151,7 +219,7 @@ foreach pin [get_pins -of_objects [all_registers -clock core_clk] -filter "is_cl
         set latest [expr {max($latest, [[$paths next] arrival] * 1e9)}]
     }
     $paths finish
-    if {$latest <= $::env(CLOCK_TRIM_TARGET)} {
+    if {$latest <= $::env(CLOCK_TRIM_TARGET) || $::env(ECO_STEP) eq "electrical"} {
         continue
     }
     set iterm [sta::sta_to_db_pin $pin]
@@ -183,10 +251,18 @@ puts "Clock trim: [dict size $trimmed] delay cells one step faster"
 # The global router runs here without the layer adjustments of the routing stage: with the routed wires in place
 # they left too little room, and the guides that the antenna repair then wrote were marked congested, which the
 # detailed router refuses (DRT-0352).
+# The electrical step after the last round only upsizes the drivers of slew and capacitance violators, judged
+# on the extraction of the last round's wires, and then checks setup and hold on the same parasitics.
 global_route -start_incremental
-repair_design -slew_margin 5 -cap_margin 5
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+if {$::env(ECO_STEP) eq "electrical"} {
+    upsize_violators
+    report_worst_slack -max
+    report_worst_slack -min
+} else {
+    repair_design -slew_margin 5 -cap_margin 5
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+}
 detailed_placement -max_displacement {1500 300}
 
 # Take the wires off every net that changed

@@ -47,7 +47,7 @@ export CORE_CHAINS = 7
 export CTRL_CHAINS = 1
 
 # Spare cells
-export SPARE_SHARE = 4.9
+export SPARE_SHARE = 4.7
 export SPARE_REACH = 100
 
 # Placement
