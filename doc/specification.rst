@@ -614,8 +614,14 @@ drive the reset nets directly in test. In the ``func`` mode ``scan_en`` and ``te
 Spare cells
 ===========
 
-Spare cells take 4% of the standard-cell area, spare scan flip-flops included. At 0.616 mm2 that is about
-24,700 um2. They are inserted after global placement with tied inputs and are never sized or moved.
+Spare cells take 4.0% to 4.5% of the final cell area, spare scan flip-flops included. The denominator is the area
+of every standard cell of the final database (logic, clock tree, repair buffers, antenna diodes and the spare
+cells themselves), without taps, fillers and macros; tie cells count in neither figure. ``scripts/check_spares.tcl``
+measures both on the final database and fails outside the range. They are inserted after global placement with
+tied inputs and are never sized or moved. The spare stage sizes its grid from ``SPARE_SHARE``, a share of the
+placed cell area, which is above the final share because the tree, the repairs and the diodes come later: 4.9
+gave 451 clusters and a final share of 4.53% of 776,428 um2 (commit ad341de), and 4.7 gives 414 clusters
+(32,286 um2).
 
 .. list-table::
    :header-rows: 1
@@ -633,12 +639,12 @@ Spare cells take 4% of the standard-cell area, spare scan flip-flops included. A
      - 8 ``xor2_1``, 8 ``and2_1``, 8 ``or2_1`` within 50 um of the overlay quantizer
      - 170.2 um2
 
-After the quantizer group, the budget holds about 234 clusters. Clusters sit over every placed logic region and
-along every macro halo and channel edge, because a uniform grid loses its rows at the keep-outs. The logic region
-outside macros and halos is about 3.4 mm2. An interior grid at 140 um pitch (every point within 99 um of a
-node) takes about 173 clusters and leaves about 61 for the edges. No logic cell may lie farther than 100 um from
-the nearest spare cell, measured between cell centres. A script measures this on the placed database and fails
-above 100 um. The final cluster count and mix are set so that the total stays at 4% of the measured area.
+Clusters sit along every macro halo and channel edge, at the pins and at the clock tree's trunk and H-tree nodes
+(where later stages add cells), and on a grid over the rest of the core whose pitch follows from the share (101 um
+at 4.7), because a uniform grid loses its rows at the keep-outs. Where a placed logic cell is still farther than
+100 um from every cluster, a cluster goes beside it. No logic cell, tree and repair cells included, may lie farther
+than 100 um from the nearest spare cell, measured between cell centres; the spare check measures this on the
+final database and fails above 100 um.
 
 Revision A1
 ===========
