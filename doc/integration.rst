@@ -390,12 +390,15 @@ power,ir`` measured 152.3 mW on the workload and a drop of 9.1 mV (0.57%).
 Keep-outs
 =========
 
-The abstract obstructs nwell, pwell, li1 and met1 to met5 over the whole outline, so no chip wire can cross the
-block on any layer. Only the pin shapes can be connected. The obstruction also covers the band between the die
-edge and the ends of the supply pins (6.56 um, and 11.36 um for the ``VSS`` ring), which the joins of section
-Power must reach. The core is inset from the die edge by 16.56 um on the west and east and 16.32 um on the south
-and north, and that margin holds the core ring and the pins. The abstract adds no halo outside the outline, so
-the spacing between the block and its neighbours is set at chip level.
+The abstract obstructs nwell, pwell, li1 and met1 to met4 over the whole outline, so no chip wire can cross the
+block on those layers. Met5 carries no obstruction: every met5 shape of the block is a supply strap or the core
+ring, and each is a ``VDD`` or ``VSS`` pin shape of the abstract (``flow/views.tcl`` takes met5 out of the
+obstruction that the abstract writer puts on every used layer). A chip wire on met5 over the block must keep the
+layer's spacing to those pin shapes. The band between the die edge and the ends of the supply pins (6.56 um, and
+11.36 um for the ``VSS`` ring) is free on met5, so a chip strap can reach a pin end there. The core is inset from
+the die edge by 16.56 um on the west and east and 16.32 um on the south and north, and that margin holds the core
+ring and the pins. The abstract adds no halo outside the outline, so the spacing between the block and its
+neighbours is set at chip level.
 
 Scan
 ====

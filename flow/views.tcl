@@ -15,6 +15,39 @@ if {$step eq "layout"} {
     # Write the abstract with the used layers blocked
     write_abstract_lef -bloat_occupied_layers $views/$design.lef
 
+    # Take met5 out of the obstructions
+    # The abstract blocks every layer that the block uses, met5 included, and so covers the met5 supply pins, to
+    # which the chip grid connects. Every met5 shape of the block is one of those supply straps or the ring, so
+    # met5 carries pins only, and the obstructions stay on li1 to met4. A file without a met5 obstruction stops
+    # the stage, since the writer's output is then not what this step expects.
+    set channel [open $views/$design.lef]
+    set lines [split [read $channel] \n]
+    close $channel
+    set kept {}
+    set in_obs 0
+    set skipping 0
+    set removed 0
+    foreach line $lines {
+        if {[string trim $line] eq "OBS"} {
+            set in_obs 1
+        } elseif {$in_obs && [string trim $line] eq "END"} {
+            set in_obs 0
+            set skipping 0
+        } elseif {$in_obs && [regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer]} {
+            set skipping [expr {$layer eq "met5"}]
+            incr removed $skipping
+        }
+        if {!$skipping} {
+            lappend kept $line
+        }
+    }
+    if {$removed != 1} {
+        error "abstract: expected one met5 obstruction, found $removed"
+    }
+    set channel [open $views/$design.lef w]
+    puts -nonewline $channel [join $kept \n]
+    close $channel
+
     # Extract each corner with its own rules
     # Slow timing takes the maximum RC, fast timing the minimum.
     define_process_corner -ext_model_index 0 rules
