@@ -26,6 +26,8 @@ export ROUTE_HOLD_MARGIN = 0.2
 export ECO_SETUP_MARGIN = 0.02
 export ECO_HOLD_MARGIN = 0.03
 export CLOCK_TRIM_TARGET = 3.9
+# Setup slack that the repair rounds keep on the paths into the overlay code register (6.5 ns asked, 0.1 margin)
+export QUANTIZER_RESERVE = 6.6
 
 # Extraction rules by corner
 export RCX_RULES_MAX = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
@@ -92,7 +94,7 @@ $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb $(RESULTS)/5_route.hash
 
 # Timing repair on the routed database with extracted parasitics
 $(RESULTS)/5_eco_1.hash: FORCE
-	$(call input_hash,flow/eco.tcl flow/macro_edge.tcl flow/held_nets.tcl $(COMMON),$(KIT_VARS) $(ROUTE_END_ITERATION) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(CLOCK_TRIM_TARGET) $(RCX_RULES_MAX) $(RCX_RULES_MIN) $(THREADS))
+	$(call input_hash,flow/eco.tcl flow/macro_edge.tcl flow/held_nets.tcl $(COMMON),$(KIT_VARS) $(ROUTE_END_ITERATION) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(CLOCK_TRIM_TARGET) $(QUANTIZER_RESERVE) $(RCX_RULES_MAX) $(RCX_RULES_MIN) $(THREADS))
 
 $(RESULTS)/5_eco_1.odb: $(RESULTS)/5_route.odb $(RESULTS)/5_eco_1.hash
 	$(call run_stage,5_3_extract,ECO_STEP=extract ECO_FROM=5_route $(OPENROAD) flow/eco.tcl)
@@ -107,7 +109,7 @@ $(RESULTS)/5_eco_1.odb: $(RESULTS)/5_route.odb $(RESULTS)/5_eco_1.hash
 ECO_ROUNDS = 2
 
 $(RESULTS)/5_eco_2.hash: FORCE
-	$(call input_hash,flow/eco.tcl flow/macro_edge.tcl flow/held_nets.tcl $(COMMON),$(KIT_VARS) $(ROUTE_END_ITERATION) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(CLOCK_TRIM_TARGET) $(RCX_RULES_MAX) $(RCX_RULES_MIN) $(ECO_ROUNDS) $(THREADS))
+	$(call input_hash,flow/eco.tcl flow/macro_edge.tcl flow/held_nets.tcl $(COMMON),$(KIT_VARS) $(ROUTE_END_ITERATION) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(CLOCK_TRIM_TARGET) $(QUANTIZER_RESERVE) $(RCX_RULES_MAX) $(RCX_RULES_MIN) $(ECO_ROUNDS) $(THREADS))
 
 $(RESULTS)/5_eco_2.odb: $(RESULTS)/5_eco_1.odb $(RESULTS)/5_eco_2.hash
 ifeq ($(ECO_ROUNDS),2)

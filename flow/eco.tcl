@@ -259,8 +259,20 @@ if {$::env(ECO_STEP) eq "electrical"} {
     report_worst_slack -max
     report_worst_slack -min
 } else {
+    # Keep the overlay quantizer stage's reserve for revision A1 (specification, Revision A1; review row R7)
+    # The plan keeps QUANTIZER_RESERVE ns of setup slack at ss on the paths into the overlay code register, for
+    # the rounding that A1 adds there with spare gates. Sign-off does not time a reserve, so only the repair sees
+    # it: a setup uncertainty at the code registers' clock pins of the clock's own 0.337 ns (constraints/func.sdc)
+    # plus the reserve makes repair_timing treat those paths as violating until they keep it. It is taken off
+    # again before any report. The final database of ad341de, repaired without it, kept 6.43 ns.
+    set code_clocks [get_pins -hierarchical {u_diff/code*/CLK}]
+    if {[llength $code_clocks] != 8} {
+        error "quantizer reserve: [llength $code_clocks] code register clock pins, 8 expected"
+    }
+    set_clock_uncertainty -setup [expr {0.337 + $::env(QUANTIZER_RESERVE)}] $code_clocks
     repair_design -slew_margin 5 -cap_margin 5
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
+    unset_clock_uncertainty -setup $code_clocks
     repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 }
 detailed_placement -max_displacement {1500 300}
