@@ -404,6 +404,52 @@ proc clear_congested_guides {} {
     puts "ECO: $count congested guides cleared"
 }
 
+# Check the placement, with the tie cells' padding judged apart
+# The padding keeps other cells one site off a tie cell, for the poly of cells such as o21ai_0 and and3_1 beside
+# its contacts (npc.2). The antenna repair legalizes a new diode without regard to that padding, and in the second
+# round of commit 2822f76 a diode_2, a cell without poly, came to abut the tie cell u_tf/u_curve_b/u_macro_11580,
+# and check_placement stopped the stage. The placement is checked without the padding, and every cell closer than
+# one site to a tie cell in its row must then be a diode; any other stops the stage.
+proc check_placement_ties {} {
+    set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
+    check_placement -verbose
+    set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+    set block [ord::get_db_block]
+    set site [[[lindex [$block getRows] 0] getSite] getWidth]
+    array set rows {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            continue
+        }
+        set box [$inst getBBox]
+        lappend rows([$box yMin]) [list [$box xMin] [$box xMax] [[$inst getMaster] getName] [$inst getName]]
+    }
+    set beside 0
+    foreach y [array names rows] {
+        set cells [lsort -integer -index 0 $rows($y)]
+        for {set k 0} {$k < [llength $cells]} {incr k} {
+            lassign [lindex $cells $k] x0 x1 master name
+            if {$master ne "sky130_fd_sc_hd__conb_1"} {
+                continue
+            }
+            foreach j [list [expr {$k - 1}] [expr {$k + 1}]] {
+                if {$j < 0 || $j >= [llength $cells]} {
+                    continue
+                }
+                lassign [lindex $cells $j] n0 n1 other other_name
+                if {($j < $k && $x0 - $n1 < $site) || ($j > $k && $n0 - $x1 < $site)} {
+                    if {$other ne "sky130_fd_sc_hd__diode_2"} {
+                        error "placement: $other_name ($other) within a site of the tie cell $name"
+                    }
+                    puts "Placement: diode $other_name beside the tie cell $name"
+                    incr beside
+                }
+            }
+        }
+    }
+    puts "Placement: $beside diodes beside tie cells, no other cell within their padding"
+}
+
 # Repair the antennas of the new wires, one iteration before each detailed route
 # On routed wires the repair judges the same wires in every iteration until they are routed again, so five
 # iterations in a row put up to 57 diodes on a net whose violation the first diode had already cleared, and those
@@ -416,7 +462,7 @@ for {set round 1} {$round <= 5 && [check_antennas]} {incr round} {
 }
 release_nets $held
 check_antennas -report_file $results/reports/eco_antennas.rpt
-check_placement -verbose
+check_placement_ties
 global_connect
 
 report_design_area
