@@ -668,8 +668,12 @@ carry out of bit 7::
 A carry out needs ``t`` = 255, which the truncation also gives for ``de`` of 512 and above, so this one
 saturation serves both. The increment takes 8 XOR2, 8 AND2 and 8 OR2, which are the 24 gates of the quantizer
 group, and about ten gate delays. The A0 quantizer stage must therefore keep at least 6.5 ns of setup slack at
-the slow corner. The branch of ``de[0]`` to the group broke the met3 side-area ratio (521 against 400) on the A0
-layout of commit 60ef614, so the change also takes one spare diode on that net: 25 spare cells in all.
+the slow corner; the repair rounds of the flow keep 6.6 ns there (``QUANTIZER_RESERVE``). ``de[0]`` has no load in
+the A0 quantizer, and its register stands at the pooling unit, about 400 um from the group. Driven whole from the
+register, that branch took the net to 109 fF against the flip-flop's 102.5 fF (A1 layout of commit 46fabb3), and
+rerouted it broke the met3 side-area ratio at a pooling-unit load (2,624 against 400). A spare AND2 with both
+inputs on the wire therefore repeats ``de[0]`` two thirds of the way to the group, with its cluster's diode at its
+inputs: 26 spare cells in all.
 
 Change 2, sum saturation flag
 -----------------------------
@@ -688,13 +692,12 @@ write data bit 4. Set wins over clear, as for the other flags. The flag takes a 
 takes ``sum_saturated & irq_enable[4]`` as a fifth term. Counted in 2-input cells, change 2 needs 9 gates and the
 flip-flop. The pulse travels about 1.2 mm from ``u_pool`` to the register block, and on spare cells alone that
 wire broke the antenna rule at the OR2 input (met3 side-area ratio 2,541 against 400) and the slew limit, so it
-is relayed by five spare AND2 with both inputs tied together. Four of them, and the flag, take the spare diode
-of their cluster at their input. On the A0 layout of commit 60ef614 the flag's branch to the interrupt AND2
-(met2 ratio 588) and the interrupt term (met3 ratio 1,180) broke the side-area limit of 400 as well, and each
-takes one more spare diode. On the A0 layout of commit ad341de the routes changed: the flag's diode is the one
-beside the interrupt AND2, the enable's new branch to that gate (met3 508), the fourth relay's input wire (met1
-782, 280 um of met1) and the set term at the reset gate (met3 1,577) take one spare diode each. The change takes
-25 spare cells in all.
+is relayed by five spare AND2 with both inputs tied together. Four of them, the flag and the interrupt term take
+the spare diode of their cluster at their input. The reset gate takes the synchronized core reset from the
+12-pin branch that serves ``frame_count[27]``, not from the 69-pin branch of the STATUS register: the ECO
+reroutes a net whole when it gains a pin, and that large branch came back open at one of its pins with no router
+marker (A1 layouts of commits 5c07d0d and 46fabb3). The diodes that earlier A0 layouts needed on further nets
+are not needed on the final A0 layout of this flow. The change takes 21 spare cells in all.
 
 .. list-table::
    :header-rows: 1
@@ -709,8 +712,7 @@ beside the interrupt AND2, the enable's new branch to that gate (met3 508), the 
    * - Read through the holding register
      - INV, NOR2 with the A0 decode of the STATUS address, OR2 into the holding register's bit 4
    * - Interrupt
-     - AND2 with ``irq_enable[4]``, OR2 into ``irq_level``, a diode on each of their inputs from the flag and
-       the AND2
+     - AND2 with ``irq_enable[4]``, OR2 into ``irq_level``, a diode on the OR2's input from the AND2
    * - Flag
      - one spare ``sdfxtp_1`` on the ``core_clk`` tree, with its cluster's diode
    * - Relay of ``acc_saturated``

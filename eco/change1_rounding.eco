@@ -5,8 +5,16 @@ change change1_rounding
 # Add the guard bit to the truncated code
 # The D net of each code flip-flop in A0 is the truncated code bit t[i], saturation included. The gates come
 # from the spare group beside the quantizer.
-gate round_sum0 spare_quantizer_xor2_* {A @u_diff/code[0]$_SDFF_PP1_/D B @u_diff/de_value[0]$_DFF_P_/Q X round_sum0}
-gate round_carry1 spare_quantizer_and2_* {A @u_diff/code[0]$_SDFF_PP1_/D B @u_diff/de_value[0]$_DFF_P_/Q X round_carry1}
+# The guard bit de_value[0] has no load in the A0 quantizer, and its register stands at the pooling unit, about
+# 400 um from the spare group. Driven whole from the register, that branch took the net to 109 fF against the
+# flip-flop's 102.5 fF (A1 layout of 46fabb3), and rerouted it broke the met3 side-area limit at a pooling-unit
+# load (ratio 2,624, trial on the final A0 of c90fa01). A spare AND2 with both inputs on the wire repeats it two
+# thirds of the way to the group, with the spare diode of its cluster at its inputs; with the relay halfway, the
+# relay's output broke the met2 limit at the group (ratio 435).
+gate round_relay and2_1 {A @u_diff/de_value[0]$_DFF_P_/Q B @u_diff/de_value[0]$_DFF_P_/Q X round_guard} {u_diff/de_value[0]$_DFF_P_ u_diff/code[0]$_SDFF_PP1_ u_diff/code[0]$_SDFF_PP1_}
+gate round_relay_diode diode_2 {DIODE @u_diff/de_value[0]$_DFF_P_/Q} {u_diff/de_value[0]$_DFF_P_ u_diff/code[0]$_SDFF_PP1_ u_diff/code[0]$_SDFF_PP1_}
+gate round_sum0 spare_quantizer_xor2_* {A @u_diff/code[0]$_SDFF_PP1_/D B round_guard X round_sum0}
+gate round_carry1 spare_quantizer_and2_* {A @u_diff/code[0]$_SDFF_PP1_/D B round_guard X round_carry1}
 gate round_sum1 spare_quantizer_xor2_* {A @u_diff/code[1]$_SDFF_PP1_/D B round_carry1 X round_sum1}
 gate round_carry2 spare_quantizer_and2_* {A @u_diff/code[1]$_SDFF_PP1_/D B round_carry1 X round_carry2}
 gate round_sum2 spare_quantizer_xor2_* {A @u_diff/code[2]$_SDFF_PP1_/D B round_carry2 X round_sum2}
@@ -33,10 +41,6 @@ gate round_code6 spare_quantizer_or2_* {A round_sum6 B round_carry8 X round_code
 gate round_code7 spare_quantizer_or2_* {A round_sum7 B round_carry8 X round_code7}
 
 # Load the rounded code
-# The quantizer's LSB input now also runs to the spare group, and that met3 branch took de_value[0] to a side-area
-# ratio of 521 against 400 on the final A0 layout: a spare diode beside the quantizer registers holds it
-gate round_diode diode_2 {DIODE @u_diff/de_value[0]$_DFF_P_/Q} u_diff/code[0]$_SDFF_PP1_
-
 tap u_diff/code[0]$_SDFF_PP1_ D round_code0
 tap u_diff/code[1]$_SDFF_PP1_ D round_code1
 tap u_diff/code[2]$_SDFF_PP1_ D round_code2

@@ -24,20 +24,17 @@ gate sum_relay2 and2_1 {A sum_relay1 B sum_relay1 X sum_relay2} {u_pool/acc_satu
 gate sum_relay_diode3 diode_2 {DIODE sum_relay2} {u_pool/acc_saturated$_DFF_PN0_ u_regs/status[3]$_DFF_PN0_}
 gate sum_relay3 and2_1 {A sum_relay2 B sum_relay2 X sum_relay3} {u_pool/acc_saturated$_DFF_PN0_ u_regs/status[3]$_DFF_PN0_}
 gate sum_relay_diode4 diode_2 {DIODE sum_relay3} {u_pool/acc_saturated$_DFF_PN0_ u_regs/status[3]$_DFF_PN0_ u_regs/status[3]$_DFF_PN0_ u_regs/status[3]$_DFF_PN0_}
-# On the A0 layout of commit ad341de the router took this relay wire 280 um along met1 into the next relay's
-# inputs, and the diode beside them joined it through met2 only (met1 side-area ratio 782): a second diode, in the
-# spare cluster under that met1 run
-gate sum_relay_diode4b spare_188_diode {DIODE sum_relay3}
 gate sum_relay4 and2_1 {A sum_relay3 B sum_relay3 X sum_relay4} {u_pool/acc_saturated$_DFF_PN0_ u_regs/status[3]$_DFF_PN0_ u_regs/status[3]$_DFF_PN0_ u_regs/status[3]$_DFF_PN0_}
 gate sum_relay_diode5 diode_2 {DIODE sum_relay4} u_regs/status[3]$_DFF_PN0_
 gate sum_relay5 and2_1 {A sum_relay4 B sum_relay4 X sum_relay5} u_regs/status[3]$_DFF_PN0_
 
 # Let a new saturation win over the clear, and clear the flag during the core reset
+# The reset is taken from frame_count[27], whose branch of the synchronized core reset has 12 pins. The branch of
+# the STATUS register itself has 69, and the ECO reroutes a net whole when it gains a pin: rerouted, that net came
+# back open at u_regs/commit_request_seen/RESET_B with no router marker (A1 layouts of 5c07d0d and 46fabb3), while
+# the 12-pin branch rerouted clean (sign-off's LVS and routing checks, trial on the final A0 of c90fa01).
 gate sum_set or2_1 {A sum_relay5 B sum_hold X sum_set} u_regs/status[3]$_DFF_PN0_
-gate sum_reset and2_1 {A @u_regs/status[3]$_DFF_PN0_/RESET_B B sum_set X sum_next} u_regs/status[3]$_DFF_PN0_
-# On the A0 layout of commit ad341de the set term reached the reset gate on met3 at a side-area ratio of 1,577: the
-# spare diode of the reset gate's cluster
-gate sum_set_diode spare_406_diode {DIODE sum_set}
+gate sum_reset and2_1 {A @u_regs/frame_count[27]$_DFFE_PN0P_/RESET_B B sum_set X sum_next} u_regs/status[3]$_DFF_PN0_
 
 # Read the flag as STATUS bit 4
 # The NAND output is the A0 decode of the STATUS address, active low. The OR takes the place of the gate that drives
@@ -51,12 +48,5 @@ gate sum_read_or or2_1 {A core_read4 B sum_read X @u_regs/_1470_/Y}
 # Add the enabled flag to the interrupt level
 gate sum_irq and2_1 {A sum_saturated B @u_regs/irq_enable[4]$_DFFE_PN0P_/Q X sum_irq}
 gate sum_irq_or or2_1 {A @u_regs/irq_level$_DFF_PN0_/D B sum_irq X sum_irq_level}
-# On the A0 layout of commit 60ef614 the flag's branch to the interrupt gate (met2, ratio 588) and the interrupt
-# term (met3, ratio 1,180) broke the side-area limit of 400: a spare diode on each. On the layout of ad341de the
-# flag's diode beside the enable register left the branch at 589 (the interrupt gate stands 100 um from it), and the
-# enable's new branch to the interrupt gate reached met3 508: the flag's diode is the one of the gate's own cluster,
-# and the enable takes the next one
-gate sum_irq_flag_diode spare_413_diode {DIODE sum_saturated}
-gate sum_irq_enable_diode spare_177_diode {DIODE @u_regs/irq_enable[4]$_DFFE_PN0P_/Q}
 gate sum_irq_diode diode_2 {DIODE sum_irq} u_regs/irq_level$_DFF_PN0_
 tap u_regs/irq_level$_DFF_PN0_ D sum_irq_level
