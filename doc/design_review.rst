@@ -78,7 +78,9 @@ reason for none, and the test or run that covers it. Bench runs are selected wit
        database of e3b55e6). The A1 ECO trial on an older final database measured the stage at +6.10 ns in A0
        and +2.26 ns in A1. On the final database of ad341de, in a session of the project's own with sign-off's
        ss parasitics and the ``func`` constraints: +6.43 ns in A0, below the 6.5 ns asked by 0.07 ns, and
-       +2.54 ns in A1 on the layout of 46fabb3 (``runs/closure.rst``)
+       +2.54 ns in A1 on the layout of 46fabb3 (``runs/closure.rst``). Since c90fa01 the repair rounds keep a
+       6.6 ns reserve on the stage (``QUANTIZER_RESERVE``); on the final database of c90fa01, same session:
+       +6.62 ns in A0 (8 XOR2, 8 AND2 and 8 OR2 within 50 um), +2.82 ns in A1 (layout of 7f282d8)
    * - R8
      - A 140 um spare grid left logic beyond 100 um near the macros, 130 um for a cell beside the north halos
        between columns and up to 157 um along keep-out edges
@@ -203,3 +205,13 @@ reason for none, and the test or run that covers it. Bench runs are selected wit
      - Meeting the insertion limit (row C1). The port registers' arrival is held within 300 ps of the mean by
        sign-off
      - ``make clock-check`` and the sign-off ``clocks`` check
+   * - C8
+     - Sign-off on the final database of ad341de found 229 register clock pins over 150 ps at tt, on 19 leaf
+       nets: ``clkbuf_8`` step-downs of up to 12 registers spread over more than 200 um, ``clkbuf_16`` leaves of
+       up to 24 registers spread over more than 250 um, and two ``ctrl_clk`` leaves of 10 and 14 registers over
+       619 and 868 um, which the tree builder had not clustered
+     - serious
+     - Leaf groups span at most 220 um of width and height together, a step-down to ``clkbuf_8`` at most 180 um,
+       and wider ``ctrl_clk`` leaves are split with copies of their buffer from the same feed (specification,
+       section Clocking). With placement parasitics at ss, clock pins over 230 ps fell from 184 to 0
+     - Sign-off ``clocks`` check (clock pin slew at tt) on the final database of this flow (README)

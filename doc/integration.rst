@@ -384,8 +384,9 @@ fewer ends gives a larger drop than the one analysed.
 The block's share of the static IR drop is 3% of each rail at the slow corner (48 mV at 1.60 V), with each SRAM
 taken at 6 mW, measured from the block's own supply pins. The drops of the chip and the block add, so the drop of
 your grid up to these pins must be budgeted at chip level on top of the block's share. The plan expects about
-140 mW (60 mW of it in the SRAMs). On the last final database (flow of commit f738d91), ``signoff run --only
-power,ir`` measured 152.3 mW on the workload and a drop of 9.1 mV (0.57%).
+140 mW (60 mW of it in the SRAMs). On the final database of the flow of commit c90fa01, the whole sign-off run
+(``make signoff``) measured 138.2 mW on the workload at ss (87.7 mW of it in the SRAMs' models, 24.6 mW in the
+clock network) and a drop of 8.3 mV (0.517% on VDD, 0.518% on VSS).
 
 Keep-outs
 =========
@@ -409,7 +410,7 @@ Every flip-flop is a scan flip-flop in one of eight chains. Chains 0 to 6 shift 
 every gated register shifts. Hold both reset pins high while you shift, because ``test_mode`` connects them
 straight to the reset nets. In mission mode, tie ``scan_en`` and ``test_mode`` to 0.
 
-.. list-table:: Chains of the last final netlist (flow of commit f738d91, ``make scan-flush``)
+.. list-table:: Chains of the final netlist (flow of commit c90fa01, ``make scan-flush``)
    :header-rows: 1
 
    * - Chain
@@ -421,12 +422,12 @@ straight to the reset nets. In mission mode, tie ``scan_en`` and ``test_mode`` t
      - ``scan_in[0]``
      - ``scan_out[0]``
      - ``core_clk``
-     - 1,574
+     - 1,582
    * - 1 to 6
      - ``scan_in[1]`` to ``scan_in[6]``
      - ``scan_out[1]`` to ``scan_out[6]``
      - ``core_clk``
-     - 1,575 each
+     - 1,582 each
    * - 7
      - ``scan_in[7]``
      - ``scan_out[7]``
@@ -434,8 +435,8 @@ straight to the reset nets. In mission mode, tie ``scan_en`` and ``test_mode`` t
      - 211
 
 The chains are stitched by location after global placement and hold the spare flip-flops too, and their lengths
-change with the spare population. The placement of the current flow gives 1,587 or 1,588 flip-flops on each core chain
-and 211 on chain 7. Take the lengths for your test program from the netlist that you receive, as ``make
+change with the spare population. The final database of c90fa01 has 1,582 flip-flops on each core chain and 211
+on chain 7 (11,285 in all). Take the lengths for your test program from the netlist that you receive, as ``make
 scan-flush`` prints them. The constraints time two modes, ``func`` and ``shift``. Capture with ``scan_en`` low and
 ``test_mode`` high is not a mode of its own.
 
@@ -502,20 +503,13 @@ tree, base layers and met5 of A0.
 Open items
 ==========
 
-The block is not signed off. The items below bear on integration. Each stands in ``signoff/pending`` (key in
-parentheses) or in the README until it is closed.
+Revision A0 is signed off (SIGNOFF PASS on the final database of the flow of commit c90fa01, README). The items
+below bear on integration. Each stands in ``signoff/pending`` (key in parentheses) or in the README until it is
+closed.
 
-- Clock pin slew at tt is 289 ps against 150 ps on 229 of 11,322 clock pins of A0, on 19 leaf nets of the core
-  tree and the gated ``ctrl_clk`` subtree of the register block (``pde:clocks``). Core clock insertion and skew at
-  ss meet their limits (3.724 ns and 0.533 ns against 4.0 and 0.6 ns).
-- One net misses the capacitance limit at ss (``wire16664/X``, 140 fF against 81 fF), and its six loads the slew
-  limit (2.59 ns against 1.5 ns) (``pde:electrical``). Setup and hold are met in both modes at ss, tt and ff.
-- Spare cells are 4.53% of the final cell area against at most 4.5%; every logic cell stands within 100 um of one
-  (``spare_share``).
+- Core clock insertion and skew at ss are 3.822 ns and 0.557 ns against 4.0 and 0.6 ns; every register clock pin
+  sees at most 132 ps of slew at tt.
 - The feed points of the static drop assume that your grid joins every met5 strap at both the west and the east
   edge.
 - The scan flush check traces the netlist and simulates no timing.
-- Revision A1: its whole sign-off fails on an open reset net (``net9687`` does not reach
-  ``u_regs/commit_request_seen/RESET_B``), and misses clock pin slew at tt and one more capacitance limit than A0
-  (``a1_signoff``). Its equivalence to A1's RTL (both variants), its frozen layers and its empty XOR below mcon
-  pass.
+- Revision A1 is not yet signed off: its whole sign-off run had not ended when these notes were written, and every check that had reported passed, equivalence to A1's RTL for both variants, frozen layers and LVS among them (``a1_signoff``).

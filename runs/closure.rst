@@ -250,6 +250,144 @@ On ``5_eco.odb`` of this run, extracted in a scratch session as the repair round
 ``u_csf/quarter_sample_t[1]`` and four diodes, 2.59 ns) and one over the capacitance limit (``wire16664/X``);
 upsizing that driver one step cleared both in the same session. That step is not part of the flow.
 
+Tree slew, electrical step, quantizer reserve and spare share (flow of c90fa01)
+------------------------------------------------------------------------------
+
+Four changes went into one rerun from the spare stage, each against a miss of the final database of ad341de.
+
+- Clock pin slew at tt (229 pins over 150 ps). An own session on that final database with sign-off's tt and ss
+  parasitics measured every clock net: ``clkbuf_16`` leaves whose registers spanned up to 250 um (width and height
+  together) gave at most 137 ps, and 7 of the 118 wider ones passed 150 ps; ``clkbuf_8`` step-downs within 200 um
+  gave at most 129 ps, and 10 of the 39 wider ones passed it; the ss slew was 1.5 to 1.7 times the tt slew on
+  every leaf. The two ``ctrl_clk`` leaves at 289 ps each served 10 and 14 registers over 619 and 868 um: the tree
+  builder had stopped its H-tree for ``u_regs/access_clk`` (51 registers over 306 x 810 um) at 15 sinks a leaf
+  and clustered nothing. ``flow/cts.tcl`` now halves every core leaf group wider than ``CTS_LEAF_SPAN`` (220 um),
+  steps a leaf down to ``clkbuf_8`` only within ``CTS_STEP_SPAN`` (180 um), and splits control leaves wider than
+  220 um with copies of their buffer from the same feed (12 added). On the placement of the previous final
+  (scratch tree run), clock pins over 230 ps at ss with placement parasitics fell from 184 (worst 316 ps) to 0
+  (worst 188 ps). The tree now has 1,370 leaf buffers, 894 gate clones, 227 balance buffers and 286 delay cells
+  (1,077, 706, 122 and 172 before).
+- Electrical (one net, ``wire16664``, 140 fF and 2.59 ns). A round's ``repair_design`` sees the extracted
+  parasitics of the nets it finds, but a buffer it adds makes new nets, which the session can only estimate by
+  wire load (EST-0027); the second round had put a ``clkbuf_1`` on 140 fF that way. A step after the second round
+  (``5_7_extract``, ``5_8_electrical``) extracts the routed wires and upsizes the drivers of slew and capacitance
+  violators one drive strength at a time, judged on those parasitics, then routes the changed nets as a round
+  does. On the previous round-2 database (scratch) it upsized ``wire16664`` and cleared the only violator; in this
+  run it upsized ``wire17090`` (``clkbuf_1`` to ``clkbuf_2``), the only violator left by the second round, and
+  rerouted 22 nets in 363 s.
+- Review row R7 (quantizer stage +6.43 ns against 6.5 ns). During ``repair_timing -setup`` of each round the
+  eight code registers' clock pins carry a setup uncertainty of 0.337 + ``QUANTIZER_RESERVE`` (6.6) ns, taken off
+  before hold repair and every report, so repair treats the stage as violating until it keeps the reserve. Round 1
+  found the eight endpoints up to 0.287 ns short of the reserve (+6.31 ns) and resized five cells; an own
+  extraction of the new final database gives +6.62 ns (worst, ``u_diff/code[6]``).
+- Spare share (4.53%). ``SPARE_SHARE`` 4.9 to 4.7: 414 clusters (32,286 um2) against 451 (35,156 um2). The final
+  database has 4.09% of 790,574 um2, every one of 87,882 logic cells within 100 um of a spare cell (farthest
+  95.2 um), and the quantizer group of 8 XOR2, 8 AND2 and 8 OR2 within 50 um.
+
+Two stops on the way. The first repair round stopped at once because the running make predated the new setting
+(``QUANTIZER_RESERVE`` not in its environment); the stage reran on the next call. The second round stopped in its
+final ``check_placement`` (DPL-0033, padding): the antenna repair had put a ``diode_2`` against the tie cell
+``u_tf/u_curve_b/u_macro_11580``, inside the one-site padding that keeps cells with poly off a tie cell's
+contacts (npc.2). A diode has no poly, so c90fa01 checks the placement without the tie padding and then requires
+every cell within a site of a tie cell to be a diode (seen to fail with an ``inv_1`` moved against a tie cell).
+That change also altered the first round's input hash. Since it changes only the last check, which the first round
+had passed, the first round was not run again: its hash was rewritten by hand. A clean clone of 2822f76 (the
+commit before) rebuilt every database up to and including ``5_eco_1.odb`` byte for byte equal to the working
+build; it was then stopped, because its second round would stop on the same padding check.
+
+Stage times of this run (8 threads, beside other runs): spares 144 s, scan 11 s, detailed placement 74 s, clock
+tree 280 s, global route 417 s, detailed route 2,816 s, first round 2,654 s (2,198 s in the clean clone), second
+round 746 s, electrical step 363 s, finishing 42 s, each extraction 55 to 73 s. Global placement took 1,381 s in
+the clean clone (its database was reused in the working build). Before the rounds, the routed database had
++0.27 ns of setup at ss and +0.10 ns of hold at ff on extracted parasitics; after the second round +0.22 ns and
++0.11 ns. ``make clock-check`` on the final database: insertion 3.822 ns, skew 0.557 ns at ss (limits 4.0 and
+0.6 ns).
+
+Final database of c90fa01: sign-off
+-----------------------------------
+
+``make signoff`` on ``6_final.odb`` of the flow of c90fa01, 13:44 to 15:05 (4,868 s in one call on the working
+build, 8 jobs, beside the A1 runs). A first call at 13:05 was stopped after 1,941 s when the machine ran out of
+memory with four scratch runs beside it (the kernel ended its ``signoff`` process).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Figure
+     - Run
+   * - ``signoff run signoff/pde.toml``
+     - SIGNOFF PASS, 29 checks passed (frozen, rebuilt, levels, faults and record not applicable). Slack 45 of 45
+       (setup +0.225 ns at ss, hold +0.105 ns at ff); clocks 16 of 16, clock pin slew at tt 132 ps worst, 0 of
+       11,285 pins over, port skew 0.220 ns (core) and 0.498 ns (ctrl) at ss; electrical 19 of 19, 0 pins over;
+       routing, DRC, LVS (11 of 11) and antenna pass; IR drop 0.517% and 0.518% (8.3 mV) at 138.2 mW; bench 16
+       of 16, gate-level simulation 24 of 24, mutants 29 of 30 and 20 of 20, coverage 100% and 98.9%
+     - ``make signoff``
+   * - Clock insertion and skew at ss
+     - 3.822 ns, 0.557 ns over 11,087 ``core_clk`` sinks
+     - ``make clock-check`` on ``6_final.odb``
+   * - Spare cells
+     - 32,316 um2, 4.09% of 790,574 um2; farthest logic cell 95.2 um; quantizer group 8 XOR2, 8 AND2, 8 OR2
+     - ``scripts/check_spares.tcl``
+   * - Scan flush, reset X, floorplan
+     - pass (8 chains, 11,285 flip-flops, no mismatch)
+     - ``make scan-flush``, ``make reset-x``, ``scripts/check_floorplan.tcl``
+   * - Quantizer stage setup at ss (review row R7)
+     - +6.62 ns into ``u_diff/code[6]`` (asked 6.5 ns)
+     - own session: sign-off's ss SPEF, ``constraints/func.sdc``, ``report_checks -to u_diff/code*/D``
+
+Correlation of flow and sign-off timing on this final database (``make correlation`` after ``make signoff``;
+each flow figure from a session of ``scripts/timing_correlation.tcl`` with the corner's extraction and one mode's
+constraints, limit 50 ps): all twelve agree within 1 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup, flow / sign-off (ns)
+     - Hold, flow / sign-off (ns)
+   * - func
+     - ss
+     - 0.225 / 0.225
+     - 0.435 / 0.435 (removal)
+   * - func
+     - tt
+     - 3.242 / 3.242
+     - 0.214 / 0.214
+   * - func
+     - ff
+     - 3.834 / 3.834
+     - 0.105 / 0.105
+   * - shift
+     - ss
+     - 4.785 / 4.785
+     - 0.526 / 0.526
+   * - shift
+     - tt
+     - 7.956 / 7.956
+     - 0.214 / 0.214
+   * - shift
+     - ff
+     - 9.195 / 9.195
+     - 0.105 / 0.105
+
+Revision A1 on this final. Four trial ECOs in scratch folders (4 threads) settled the patches: with the reset of
+change 2 taken from the 12-pin branch of ``frame_count[27]`` (instead of the 69-pin branch of the STATUS register,
+whose reroute had come back open on the layouts of 5c07d0d and 46fabb3), sign-off's LVS (11 of 11) and routing
+checks passed, and the four diodes that change 2 had named for the layout of ad341de were no longer needed. With the
+guard bit ``de_value[0]`` driven whole from its register, sign-off's antenna check failed at a pooling-unit load
+(met3 side-area ratio 2,624); a spare AND2 relay halfway left the relay's output at met2 435 in the flow's check;
+the relay two thirds of the way to the quantizer group left no violation. ``make eco-a1`` of 7f282d8 (26 and 21
+spare cells, 8 threads) then routed with 0 markers and 0 antenna violations in 287 s. Its whole sign-off
+(``make signoff-a1``, 4 jobs beside the A0 run) had passed lock, design, size, structure, frozen 9 of 9, equiv 6
+of 6, crossings, bench 16 of 16, antenna, placement, LVS 11 of 11 and DRC when these records were written, with
+nothing failed and the rest still running. Own sessions on that run's parasitics: clock pin slew at tt 132 ps
+worst, 0 pins over; no slew or capacitance violator at ss; quantizer stage +2.82 ns at ss. ``scripts/gds_xor.py``
+by hand on the A0 and A1 GDS: every layer below mcon matches (182 s). Change 2 alone (``make eco-a1-c2``, 21 spare
+cells): ``signoff run --only equiv,frozen,antenna,lvs`` passed all four (6 of 6, 9 of 9, 1 of 1, 11 of 11), and
+``make a1-c2-xor`` passed.
+
 Final database of ad341de
 -------------------------
 

@@ -45,3 +45,13 @@ a1 c2 checks,46fabb3,change 2 alone on final of ad341de (signoff --only),,,,,,,"
 a1 eco reset from net9688,46fabb3 (uncommitted patch trial),A1 ECO on final of ad341de,,,,,0,,reset gate fed from the 12-pin reset branch net9688: 0 markers; sign-off --only: LVS and routing pass (no open), antenna fails on net9688 (met2 508 at spare_406_and2/A); patch not committed
 correlation,ad341de,final (make correlation after make signoff),0.319,,0.093,,,,"first compare FAIL on func ss hold (flow 0.414 is a removal check, sign-off hold 0.606); after scripts/correlation.py took the worst of hold/removal/output-hold (46fabb3) 12 of 12 within 1 ps"
 r7 quantizer slack,ad341de,final A0 and A1 (own session with sign-off ss SPEF),6.43,,,,,,"A0 +6.43 ns into u_diff/code[4] (asked 6.5); A1 +2.58 ns on layout of 5c07d0d and +2.54 ns on layout of 46fabb3"
+tree span trial,a5112c6 (scratch),clock tree stage on the placement of ad341de (scratch),,,,,,,"clock pins over 230 ps at ss with placement parasitics 184 (worst 316 ps) before, 0 (worst 188 ps) with the span bounds and the ctrl_clk split"
+electrical step trial,a5112c6 (scratch),electrical step on the round-2 database of ad341de (scratch),,,,,0,,wire16664 clkbuf_1 to clkbuf_2; 9 nets rerouted; 0 violators left
+routed,c90fa01,detailed route (extracted as sign-off),0.27,,0.10,,0,,"2,816 s; 3,501 surplus diodes removed and 1,305 kept at the first round"
+first repair round,2822f76,repair after routing (5_4_eco),,,,,0,,"2,654 s; quantizer reserve: 8 endpoints up to 0.287 ns short, 5 cells resized; byte-identical in a clean clone of 2822f76"
+second repair round,c90fa01,repair after routing (5_6_eco),0.23,,0.11,,0,,"746 s; 15 slew violations repaired; first try stopped on the tie padding check (DPL-0033), mended in c90fa01"
+electrical step,c90fa01,electrical step (5_8_electrical),0.22,,0.11,,0,,"363 s; wire17090 clkbuf_1 to clkbuf_2; 22 nets rerouted"
+whole sign-off,c90fa01,final (make signoff 13:44 to 15:05),0.225,,0.105,,0,790574,"SIGNOFF PASS (29 checks); every own check passes; clock 3.822/0.557 ns; clock pin slew at tt 132 ps; spares 4.09%; IR 0.518%; 138.2 mW; R7 +6.62 ns"
+a1 trials,c90fa01 (scratch patches),A1 ECO on final of c90fa01 (4 threads),,,,,0,,"reset from net9688: sign-off lvs and routing pass; de_value[0] driven whole: antenna met3 2,624; relay halfway: met2 435 (flow check); relay at two thirds: 0 violations"
+a1 eco,7f282d8,A1 ECO on final of c90fa01 (make eco-a1),,,,,0,,"26 and 21 spare cells; 0 router markers; 0 antenna violations (flow check)"
+a1 c2 eco,7f282d8,change 2 alone on final of c90fa01 (make eco-a1-c2 and a1-c2-xor),,,,,0,,"21 spare cells; 0 markers; XOR below mcon PASS; signoff --only: equiv 6/6, frozen 9/9, antenna pass"
