@@ -131,14 +131,15 @@ reason for none, and the test or run that covers it. Bench runs are selected wit
      - serious
      - The register terms are formed apart, so the pins reach the enables through few gates, and the pixel
        registers load on every transferred pair
-     - Slack at every stage of the flow and the whole sign-off run of e3b55e6; ``+test=workload`` and the other
-       runs
+     - Slack at every stage of the flow and the whole sign-off runs of e3b55e6 and of the final database of
+       c90fa01 (SIGNOFF PASS, slack 45 of 45); ``+test=workload`` and the other runs
    * - F2
      - ``u_hist_s3`` turned by 90 degrees ran its met4 pins across the met4 direction, with 318 spacing errors in
        the routed trial
      - serious
      - The macro stands unturned on the east edge between the rows, port-0 pins facing south
-     - ``scripts/check_floorplan.tcl`` (orientation) and the DRC of the whole sign-off run of e3b55e6
+     - ``scripts/check_floorplan.tcl`` (orientation) and the DRC of the whole sign-off runs of e3b55e6 and of
+       the final database of c90fa01 (pass)
    * - F3
      - A frame stopped just after a pixel that completes an S2 or S3 tile lost that tile's record when the next
        frame started within about 8 cycles of the stop
@@ -150,7 +151,8 @@ reason for none, and the test or run that covers it. Bench runs are selected wit
      - ``m_tile_tlast`` was unknown in reset and until the first tile word, because its register had no reset
      - minor
      - The marker resets to 0 with the core
-     - ``make reset-x`` (four-state reset check) on the final netlist, run by ``make signoff`` on e3b55e6
+     - ``make reset-x`` (four-state reset check) on the final netlist, run by ``make signoff`` on e3b55e6 and on
+       the final database of c90fa01 (pass)
    * - F5
      - The plan's clock budget counted one leaf buffer and one gate, but the local trees under the taps and the
        gated trees add several ``clkbuf_16`` stages of 0.25 to 0.6 ns each at ss
@@ -158,7 +160,7 @@ reason for none, and the test or run that covers it. Bench runs are selected wit
      - Ribs and a grid of taps, and clock gates cloned per 200 um square, shorten the local trees. The 4.0 ns
        limit is still missed
      - ``make clock-check`` on the final database: 6.20 ns with this tree (f738d91), 3.23 ns with the matched
-       tree that replaced it (e3b55e6, ``runs/closure.rst``)
+       tree that replaced it (e3b55e6), 3.822 ns on the final database of c90fa01 (``runs/closure.rst``)
    * - C1
      - The farthest sink of the first matched tree, whose nodes each drove both branches with one ``clkinv_16``,
        summed to 4.57 ns at ss from the Liberty (4.68 ns measured at placement) against 4.0 ns

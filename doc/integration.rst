@@ -478,8 +478,9 @@ The Liberty models are written without the input driving cell, so their input ar
 ``buf_4`` of the constraints, and your own driver comes on top. The SRAMs have a typical-corner timing model only,
 which the constraints derate by 10%, so every arc through a macro is an estimate. The mode files are written from the project's constraints after the
 extracted parasitics are read, so their budgets follow the routed tree's mean clock arrival and read in any timer.
-The views are only as good as the database that they come from, which is not signed off yet (section
-Open items).
+The A0 views come from the signed-off final database of the flow of commit c90fa01 (``make views`` after ``make
+signoff``); the A1 views come from the A1 layout, whose whole sign-off had not ended when these notes were written
+(section Open items).
 
 Revision A1
 ===========
