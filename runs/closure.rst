@@ -290,6 +290,8 @@ final ``check_placement`` (DPL-0033, padding): the antenna repair had put a ``di
 ``u_tf/u_curve_b/u_macro_11580``, inside the one-site padding that keeps cells with poly off a tie cell's
 contacts (npc.2). A diode has no poly, so c90fa01 checks the placement without the tie padding and then requires
 every cell within a site of a tie cell to be a diode (seen to fail with an ``inv_1`` moved against a tie cell).
+The second round then reported one diode (``ANTENNA_2548``) against that tie cell; the electrical step's
+legalization moved it off again and rerouted its nets, so the final database has none (its check printed 0).
 That change also altered the first round's input hash. Since it changes only the last check, which the first round
 had passed, the first round was not run again: its hash was rewritten by hand. A clean clone of 2822f76 (the
 commit before) rebuilt every database up to and including ``5_eco_1.odb`` byte for byte equal to the working

@@ -55,3 +55,6 @@ whole sign-off,c90fa01,final (make signoff 13:44 to 15:05),0.225,,0.105,,0,79057
 a1 trials,c90fa01 (scratch patches),A1 ECO on final of c90fa01 (4 threads),,,,,0,,"reset from net9688: sign-off lvs and routing pass; de_value[0] driven whole: antenna met3 2,624; relay halfway: met2 435 (flow check); relay at two thirds: 0 violations"
 a1 eco,7f282d8,A1 ECO on final of c90fa01 (make eco-a1),,,,,0,,"26 and 21 spare cells; 0 router markers; 0 antenna violations (flow check)"
 a1 c2 eco,7f282d8,change 2 alone on final of c90fa01 (make eco-a1-c2 and a1-c2-xor),,,,,0,,"21 spare cells; 0 markers; XOR below mcon PASS; signoff --only: equiv 6/6, frozen 9/9, antenna pass"
+whole sign-off (stopped),c90fa01,final (make signoff 13:05),,,,,,,"killed after 1,941 s when memory ran out with four scratch runs beside it; lock design size structure equiv antenna had passed; rerun at 13:44"
+clean clone,2822f76,make signoff from a clean clone (stopped),,,,,,,"5_route and 5_eco_1 byte-identical to the working build (1 h 45 min to the routed database, round 1 2,198 s); stopped in round 2, which stops on the tie padding check mended in c90fa01"
+a1 whole sign-off,7f282d8,A1 on final of c90fa01 (make signoff-a1 from 13:50; unfinished at landing),,,,,,,"lock design size structure frozen 9/9 equiv 6/6 crossings bench 16/16 antenna placement lvs 11/11 drc passed; nothing failed by 15:45"
