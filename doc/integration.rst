@@ -284,7 +284,8 @@ engine catch up after stalls of the aligner.
 The target for the core clock tree is an insertion delay of at most 4.0 ns and a skew of at most 0.6 ns at the
 slow corner, over every register and SRAM clock pin, so that you can balance the aligner's launch flops against
 it. The Liberty model carries the tree's shortest and longest insertion of each clock as clock tree path arcs of
-the clock pin. The tree does not meet this target yet (section Open items).
+the clock pin. On the signed-off final database of A0 the tree meets the target: 3.822 ns of insertion and
+0.557 ns of skew at ss (``make clock-check``, README), 43 ps inside the skew limit.
 
 Both resets are active low, asserted asynchronously and released through a two-flop synchronizer in their own
 domain. They need no timing relation to either clock. Inside the block, the path from each reset pin to its
@@ -479,8 +480,8 @@ The Liberty models are written without the input driving cell, so their input ar
 which the constraints derate by 10%, so every arc through a macro is an estimate. The mode files are written from the project's constraints after the
 extracted parasitics are read, so their budgets follow the routed tree's mean clock arrival and read in any timer.
 The A0 views come from the signed-off final database of the flow of commit c90fa01 (``make views`` after ``make
-signoff``); the A1 views come from the A1 layout, whose whole sign-off had not ended when these notes were written
-(section Open items).
+signoff``); the A1 views come from the A1 layout of ``make eco-a1`` at commit 7f282d8, which ``make signoff-a1``
+signed off (SIGNOFF PASS of ``signoff run signoff/pde_a1.toml``, README).
 
 Revision A1
 ===========
@@ -504,13 +505,13 @@ tree, base layers and met5 of A0.
 Open items
 ==========
 
-Revision A0 is signed off (SIGNOFF PASS on the final database of the flow of commit c90fa01, README). The items
-below bear on integration. Each stands in ``signoff/pending`` (key in parentheses) or in the README until it is
-closed.
+Revisions A0 and A1 are signed off (SIGNOFF PASS, README); ``signoff/pending`` holds no row. The items below bear
+on integration and stand in the README's list of open items and known weaknesses.
 
 - Core clock insertion and skew at ss are 3.822 ns and 0.557 ns against 4.0 and 0.6 ns; every register clock pin
   sees at most 132 ps of slew at tt.
 - The feed points of the static drop assume that your grid joins every met5 strap at both the west and the east
   edge.
 - The scan flush check traces the netlist and simulates no timing.
-- Revision A1 is not yet signed off: its whole sign-off run had not ended when these notes were written, and every check that had reported passed, equivalence to A1's RTL for both variants, frozen layers and LVS among them (``a1_signoff``).
+- Revision A1 is signed off with both changes (SIGNOFF PASS, README). The variant with change 2 alone passed
+  equivalence, frozen layers, antennas, LVS and the XOR below mcon, but no whole sign-off run of its own.

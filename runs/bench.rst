@@ -139,3 +139,17 @@ flattened ``color_conversion``, with the ``lms`` registers as free inputs, shows
 channel equals the one-hot octave ``max(0, p - 4)`` of the specification for every value, at PQ_SEGMENTS 64, 128
 and 256 (``sat -prove``: "no model found: SUCCESS"). A copy in which the shift count is taken modulo 20 fails the
 same proof with ``lms[0] = 0x80000``, where it finds no octave at all.
+
+Revision A1 bench list
+----------------------
+
+Sign-off allows at most 12 runs for a design file, and A0's list fills them. A1's list (``design_a1.json``) holds the
+five A1 runs of the specification (``a1_round``, ``a1_flag``, ``a1_clear``, ``a1_reset_core``, ``a1_reset_ctrl``)
+and seven of A0's. The whole A1 sign-off of b2372a5 ran with ``params`` and ``reset_both`` among those seven and
+left mutants 22 (``admit_count`` in ``tile_pooling``) and 104 (``access_we`` in ``engine_stop``) alive; on A0,
+``edges`` catches the first and ``abandon`` the second (A0's mutant 103), and A1's coverage missed the
+``engine_stop`` lines of ``video_input`` that ``abandon`` reaches. Since 8f8a625 ``edges`` and ``abandon`` stand in
+the places of ``params`` and ``reset_both``, which passed on A1 in that run. On A1's bench build from that run,
+``commit``, ``curve``, ``edges``, ``abandon`` and ``stops`` each printed BENCH PASS. The result of the new list is in
+``runs/closure.rst`` (section A1 sign-off, clean clones and release runs). The list of the variant with change 2
+alone is unchanged.

@@ -383,12 +383,57 @@ guard bit ``de_value[0]`` driven whole from its register, sign-off's antenna che
 the relay two thirds of the way to the quantizer group left no violation. ``make eco-a1`` of 7f282d8 (26 and 21
 spare cells, 8 threads) then routed with 0 markers and 0 antenna violations in 287 s. Its whole sign-off
 (``make signoff-a1``, 4 jobs beside the A0 run) had passed lock, design, size, structure, frozen 9 of 9, equiv 6
-of 6, crossings, bench 16 of 16, antenna, placement, LVS 11 of 11 and DRC when these records were written, with
-nothing failed and the rest still running. Own sessions on that run's parasitics: clock pin slew at tt 132 ps
+of 6, crossings, bench 16 of 16, antenna, placement, LVS 11 of 11 and DRC when the session's runs were stopped;
+it was run again whole (section A1 sign-off, clean clones and release runs). Own sessions on that run's parasitics: clock pin slew at tt 132 ps
 worst, 0 pins over; no slew or capacitance violator at ss; quantizer stage +2.82 ns at ss. ``scripts/gds_xor.py``
 by hand on the A0 and A1 GDS: every layer below mcon matches (182 s). Change 2 alone (``make eco-a1-c2``, 21 spare
 cells): ``signoff run --only equiv,frozen,antenna,lvs`` passed all four (6 of 6, 9 of 9, 1 of 1, 11 of 11), and
 ``make a1-c2-xor`` passed.
+
+A1 sign-off, clean clones and release runs (commits b2372a5 to 8f8a625)
+-----------------------------------------------------------------------
+
+No flow script, RTL or patch changed in these runs; the databases are those of the sections above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Outcome
+   * - ``make signoff-a1`` on the working build (b2372a5, 4 jobs), 16:52 to 19:12
+     - SIGNOFF PASS of ``signoff run signoff/pde_a1.toml`` in 8,164 s: 30 checks passed, 4 not applicable (rebuilt,
+       levels, faults, record). Slack 45 of 45 (setup +0.225 ns at ss, hold +0.105 ns at ff), frozen 9 of 9 (0
+       cells added, removed, resized or moved; 87 nets rerouted), equiv 6 of 6, LVS 11 of 11, DRC, antenna and
+       routing (0 violations) pass, clocks 16 of 16 (tt clock pin slew 132 ps), electrical 19 of 19, IR 0.517%
+       and 0.518% at 138.2 mW, bench 16 of 16, gate-level simulation 24 of 24, coverage 99.4% and 98.2%,
+       mutants 28 of 30 and 19 of 20. The XOR below mcon then passed (163 s).
+   * - ``make signoff`` from a clean clone of b2372a5, one call, 16:52:21 to 20:20:01
+     - 12,460 s in all, of which 4,045 s ``signoff run`` and 316 s own checks: SIGNOFF PASS (lock N/A in the clone,
+       which had nothing to compare with) and every own check passed. ``5_route.odb``, ``5_eco_1.odb`` and the
+       final ``.odb``, ``.def`` and ``.v`` are equal byte for byte to the working build; ``4_cts.odb`` differs in 3
+       bytes while ``5_1_grt.odb`` is equal. ``--record`` rewrote ``runs/signoff.csv`` unchanged.
+   * - ``make signoff-a1`` from a second clean clone of b2372a5
+     - A1 ``6_final.odb`` equal byte for byte to the signed-off one after 8,298 s; stopped at 19:21, 9 minutes into
+       its ``signoff run``, to give its memory to the release runs.
+   * - ``signoff run signoff/pde.toml --release`` on the working build, 4 jobs, from 19:22
+     - not ended when this record was written; nothing failed
+   * - ``signoff run signoff/pde_a1.toml --release`` (bench list of 8f8a625), 6 jobs, from 20:14
+     - not ended when this record was written; nothing failed
+
+A1 mutants. The run of b2372a5 left 22 (``admit_count`` bit 1 stuck at 0, ``tile_pooling``) and 104
+(``access_we`` inverted in ``engine_stop``, ``register_block``) alive besides 17. Both are the same mutations that
+A0's bench catches with ``edges`` and ``abandon`` (A0 mutants 22 and 103); the A1 list held neither, and A1's
+coverage missed the same ``engine_stop`` lines of ``video_input`` (145 to 148). Adding A0's five missing runs
+(d073263) broke the design check (17 runs, at most 12), so 8f8a625 lists ``edges`` and ``abandon`` in the places
+of ``params`` and ``reset_both``. On A1's bench build (Verilator, from the run of b2372a5) ``commit``, ``curve``,
+``edges``, ``abandon`` and ``stops`` each printed BENCH PASS.
+
+Release runs that did not finish. The first A0 release run (started 18:12 beside both clean clones and the A1
+sign-off) was killed by the kernel at about 19:06 when memory ran out, and was started again at 19:22. The first A1
+release run (19:21) was stopped by hand to change its bench list; the next failed the design check at once (17
+runs) and was stopped; the third (19:24) was killed by the kernel at 20:06 while a scratch guard script held it
+paused, beside three other sign-off runs whose bench compiles took 5 GB each. The fourth started at 20:14 with 6
+jobs.
 
 Final database of ad341de
 -------------------------

@@ -58,3 +58,6 @@ a1 c2 eco,7f282d8,change 2 alone on final of c90fa01 (make eco-a1-c2 and a1-c2-x
 whole sign-off (stopped),c90fa01,final (make signoff 13:05),,,,,,,"killed after 1,941 s when memory ran out with four scratch runs beside it; lock design size structure equiv antenna had passed; rerun at 13:44"
 clean clone,2822f76,make signoff from a clean clone (stopped),,,,,,,"5_route and 5_eco_1 byte-identical to the working build (1 h 45 min to the routed database, round 1 2,198 s); stopped in round 2, which stops on the tie padding check mended in c90fa01"
 a1 whole sign-off,7f282d8,A1 on final of c90fa01 (make signoff-a1 from 13:50; unfinished at landing),,,,,,,"lock design size structure frozen 9/9 equiv 6/6 crossings bench 16/16 antenna placement lvs 11/11 drc passed; nothing failed by 15:45"
+a1 whole sign-off,b2372a5,A1 layout of 7f282d8 (make signoff-a1 16:52 to 19:12),0.225,,0.105,,0,790574,"SIGNOFF PASS (30 checks); signoff run 8,164 s at 4 jobs; frozen 9/9 (0 added/removed/resized/moved, 87 nets rerouted); equiv 6/6; LVS 11/11; IR 0.518%; 138.2 mW; mutants 28/30 and 19/20 (22 and 104 alive); coverage 99.4/98.2%; XOR below mcon empty (163 s)"
+clean clone a0,b2372a5,make signoff from a clean clone in one call (16:52:21 to 20:20:01),0.225,,0.105,,0,790574,"12,460 s in all, 4,361 s of checks; SIGNOFF PASS (lock N/A: no lock beside the clone); every own check passes; 5_route, 5_eco_1 and 6_final.odb/.def/.v byte-identical to the working build; runs/signoff.csv rewritten unchanged"
+clean clone a1,b2372a5,make signoff-a1 from a clean clone (stopped),,,,,,,"A1 layout (6_final.odb) byte-identical to the working build at 8,298 s (19:11); stopped at 19:21 in its signoff run to free memory for the release runs"
