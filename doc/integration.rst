@@ -505,7 +505,8 @@ tree, base layers and met5 of A0.
 Open items
 ==========
 
-Revisions A0 and A1 are signed off (SIGNOFF PASS, README); ``signoff/pending`` holds no row. The items below bear
+Revisions A0 and A1 are signed off (SIGNOFF PASS, README), and release 1.0 is commit 8f8a625, on whose files
+``signoff run --release`` passed for both; ``signoff/pending`` holds no row. The items below bear
 on integration and stand in the README's list of open items and known weaknesses.
 
 - Core clock insertion and skew at ss are 3.822 ns and 0.557 ns against 4.0 and 0.6 ns; every register clock pin

@@ -150,6 +150,8 @@ left mutants 22 (``admit_count`` in ``tile_pooling``) and 104 (``access_we`` in 
 ``edges`` catches the first and ``abandon`` the second (A0's mutant 103), and A1's coverage missed the
 ``engine_stop`` lines of ``video_input`` that ``abandon`` reaches. Since 8f8a625 ``edges`` and ``abandon`` stand in
 the places of ``params`` and ``reset_both``, which passed on A1 in that run. On A1's bench build from that run,
-``commit``, ``curve``, ``edges``, ``abandon`` and ``stops`` each printed BENCH PASS. The result of the new list is in
-``runs/closure.rst`` (section A1 sign-off, clean clones and release runs). The list of the variant with change 2
+``commit``, ``curve``, ``edges``, ``abandon`` and ``stops`` each printed BENCH PASS. With the new list, the A1 release run of 8f8a625 caught 29 of 30 and 20 of 20
+(mutants 22 and 104 caught, 17 survives as in A0) and covered 99.7% of lines and 97.8% of branches; the branch
+``commit_write & commit_outstanding`` of the register block (line 280), which ``params`` reaches with its second
+commit, is now missed (``runs/closure.rst``, section A1 sign-off, clean clones and release runs). The list of the variant with change 2
 alone is unchanged.

@@ -415,10 +415,16 @@ No flow script, RTL or patch changed in these runs; the databases are those of t
    * - ``make signoff-a1`` from a second clean clone of b2372a5
      - A1 ``6_final.odb`` equal byte for byte to the signed-off one after 8,298 s; stopped at 19:21, 9 minutes into
        its ``signoff run``, to give its memory to the release runs.
-   * - ``signoff run signoff/pde.toml --release`` on the working build, 4 jobs, from 19:22
-     - not ended when this record was written; nothing failed
-   * - ``signoff run signoff/pde_a1.toml --release`` (bench list of 8f8a625), 6 jobs, from 20:14
-     - not ended when this record was written; nothing failed
+   * - ``signoff run signoff/pde.toml --release`` on the working build (A0 final of c90fa01), 4 jobs, 19:21 to
+       21:22
+     - SIGNOFF PASS at release (7,252 s): 30 checks passed, 4 not applicable (frozen, rebuilt, levels, faults);
+       lock 2 of 2, record 20 of 20 against ``runs/signoff.csv``, slack 45 of 45 (+0.225 ns, +0.105 ns), mutants
+       29 of 30 and 20 of 20
+   * - ``signoff run signoff/pde_a1.toml --release`` (bench list of 8f8a625), 6 jobs, 20:14 to 21:33
+     - SIGNOFF PASS at release (4,748 s): 31 checks passed, 3 not applicable (rebuilt, levels, faults); lock,
+       frozen, equiv, LVS, DRC, slack 45 of 45 (+0.225 ns, +0.105 ns), record 20 of 20; mutants 29 of 30 and
+       20 of 20 (22 and 104 now caught, 17 survives as in A0); coverage 99.7% of lines, 97.8% of branches (the
+       branch ``commit_write & commit_outstanding`` of the register block, which ``params`` reaches, is now missed)
 
 A1 mutants. The run of b2372a5 left 22 (``admit_count`` bit 1 stuck at 0, ``tile_pooling``) and 104
 (``access_we`` inverted in ``engine_stop``, ``register_block``) alive besides 17. Both are the same mutations that
@@ -429,11 +435,15 @@ of ``params`` and ``reset_both``. On A1's bench build (Verilator, from the run o
 ``edges``, ``abandon`` and ``stops`` each printed BENCH PASS.
 
 Release runs that did not finish. The first A0 release run (started 18:12 beside both clean clones and the A1
-sign-off) was killed by the kernel at about 19:06 when memory ran out, and was started again at 19:22. The first A1
+sign-off) was killed by the kernel at about 19:06 when memory ran out, and was started again at 19:21. The first A1
 release run (19:21) was stopped by hand to change its bench list; the next failed the design check at once (17
 runs) and was stopped; the third (19:24) was killed by the kernel at 20:06 while a scratch guard script held it
 paused, beside three other sign-off runs whose bench compiles took 5 GB each. The fourth started at 20:14 with 6
-jobs.
+jobs and passed.
+
+``scripts/check_spares.tcl`` run by hand on the A1 database reports the share (4.09%) and the reach as on A0 and
+fails its tie test: the 47 spare cells that the ECO connected are no longer tied (77 inputs). The script is written
+for A0's unused population, so this is the expected outcome and it is not one of A1's checks.
 
 Final database of ad341de
 -------------------------

@@ -61,3 +61,5 @@ a1 whole sign-off,7f282d8,A1 on final of c90fa01 (make signoff-a1 from 13:50; un
 a1 whole sign-off,b2372a5,A1 layout of 7f282d8 (make signoff-a1 16:52 to 19:12),0.225,,0.105,,0,790574,"SIGNOFF PASS (30 checks); signoff run 8,164 s at 4 jobs; frozen 9/9 (0 added/removed/resized/moved, 87 nets rerouted); equiv 6/6; LVS 11/11; IR 0.518%; 138.2 mW; mutants 28/30 and 19/20 (22 and 104 alive); coverage 99.4/98.2%; XOR below mcon empty (163 s)"
 clean clone a0,b2372a5,make signoff from a clean clone in one call (16:52:21 to 20:20:01),0.225,,0.105,,0,790574,"12,460 s in all, 4,361 s of checks; SIGNOFF PASS (lock N/A: no lock beside the clone); every own check passes; 5_route, 5_eco_1 and 6_final.odb/.def/.v byte-identical to the working build; runs/signoff.csv rewritten unchanged"
 clean clone a1,b2372a5,make signoff-a1 from a clean clone (stopped),,,,,,,"A1 layout (6_final.odb) byte-identical to the working build at 8,298 s (19:11); stopped at 19:21 in its signoff run to free memory for the release runs"
+a0 release,df6bb48,signoff run signoff/pde.toml --release on the final of c90fa01 (19:21 to 21:22),0.225,,0.105,,0,790574,"SIGNOFF PASS at release (30 passed, 4 N/A); 7,252 s at 4 jobs; lock 2/2; record 20/20; mutants 29/30, 20/20"
+a1 release,8f8a625,signoff run signoff/pde_a1.toml --release on the A1 layout of 7f282d8 (20:14 to 21:33),0.225,,0.105,,0,790574,"SIGNOFF PASS at release (31 passed, 3 N/A); 4,748 s at 6 jobs; record 20/20; mutants 29/30, 20/20 with edges and abandon in the A1 list; coverage 99.7/97.8%"
