@@ -426,6 +426,11 @@ No flow script, RTL or patch changed in these runs; the databases are those of t
        20 of 20 (22 and 104 now caught, 17 survives as in A0); coverage 99.7% of lines, 97.8% of branches (the
        branch ``commit_write & commit_outstanding`` of the register block, which ``params`` reaches, is now missed)
 
+Last lines of the two release runs::
+
+    SIGNOFF PASS pde: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS pde_a1: 31 passed; not applicable: rebuilt, levels, faults
+
 A1 mutants. The run of b2372a5 left 22 (``admit_count`` bit 1 stuck at 0, ``tile_pooling``) and 104
 (``access_we`` inverted in ``engine_stop``, ``register_block``) alive besides 17. Both are the same mutations that
 A0's bench catches with ``edges`` and ``abandon`` (A0 mutants 22 and 103); the A1 list held neither, and A1's
