@@ -514,5 +514,6 @@ on integration and stand in the README's list of open items and known weaknesses
 - The feed points of the static drop assume that your grid joins every met5 strap at both the west and the east
   edge.
 - The scan flush check traces the netlist and simulates no timing.
-- Revision A1 is signed off with both changes (SIGNOFF PASS, README). The variant with change 2 alone passed
-  equivalence, frozen layers, antennas, LVS and the XOR below mcon, but no whole sign-off run of its own.
+- Revision A1 is signed off with both changes (SIGNOFF PASS, README). The variant with change 2 alone passed the
+  XOR below mcon and gave SIGNOFF PASS in a whole sign-off run of its own, with the older A1 bench list, which
+  leaves two more mutants alive than the full A1's list (README).

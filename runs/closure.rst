@@ -390,7 +390,7 @@ by hand on the A0 and A1 GDS: every layer below mcon matches (182 s). Change 2 a
 cells): ``signoff run --only equiv,frozen,antenna,lvs`` passed all four (6 of 6, 9 of 9, 1 of 1, 11 of 11), and
 ``make a1-c2-xor`` passed.
 
-A1 sign-off, clean clones and release runs (commits b2372a5 to 8f8a625)
+A1 sign-off, clean clones and release runs (commits b2372a5 to 19c0b52)
 -----------------------------------------------------------------------
 
 No flow script, RTL or patch changed in these runs; the databases are those of the sections above.
@@ -411,7 +411,8 @@ No flow script, RTL or patch changed in these runs; the databases are those of t
      - 12,460 s in all, of which 4,045 s ``signoff run`` and 316 s own checks: SIGNOFF PASS (lock N/A in the clone,
        which had nothing to compare with) and every own check passed. ``5_route.odb``, ``5_eco_1.odb`` and the
        final ``.odb``, ``.def`` and ``.v`` are equal byte for byte to the working build; ``4_cts.odb`` differs in 3
-       bytes while ``5_1_grt.odb`` is equal. ``--record`` rewrote ``runs/signoff.csv`` unchanged.
+       bytes while ``5_1_grt.odb`` is equal (read at 19c0b52: the orientation of ``u_pool/_14742_``, R0 here and
+       MY in the working build and in the clean clone of 19c0b52). ``--record`` rewrote ``runs/signoff.csv`` unchanged.
    * - ``make signoff-a1`` from a second clean clone of b2372a5
      - A1 ``6_final.odb`` equal byte for byte to the signed-off one after 8,298 s; stopped at 19:21, 9 minutes into
        its ``signoff run``, to give its memory to the release runs.
@@ -425,6 +426,14 @@ No flow script, RTL or patch changed in these runs; the databases are those of t
        frozen, equiv, LVS, DRC, slack 45 of 45 (+0.225 ns, +0.105 ns), record 20 of 20; mutants 29 of 30 and
        20 of 20 (22 and 104 now caught, 17 survives as in A0); coverage 99.7% of lines, 97.8% of branches (the
        branch ``commit_write & commit_outstanding`` of the register block, which ``params`` reaches, is now missed)
+   * - ``signoff run signoff/pde_a1.toml -D a1=build/pde_a1_c2 -D design=design_a1_c2.json`` at 19c0b52, change 2
+       alone (layout of ``make eco-a1-c2``, input hashes current), 6 jobs, 22:21:47 to 23:34:38, no ``--record``
+     - SIGNOFF PASS (4,371 s): 31 checks passed, 3 not applicable (rebuilt, levels, faults). Frozen 9 of 9 (0 cells
+       added, removed, resized or moved; 40 nets rerouted), equiv 6 of 6, slack 45 of 45 (+0.224 ns at ss,
+       +0.105 ns at ff), LVS 11 of 11, DRC, antenna and routing pass, IR and power pass (138.19 mW), bench 16 of
+       16, gate-level simulation 24 of 24, coverage 99.4% and 98.2%, mutants 28 of 30 and 19 of 20 (survivors 17,
+       22 and 104: the variant keeps the list without ``edges`` and ``abandon``), record 20 of 20. Its XOR below
+       mcon (``make a1-c2-xor``) had passed on the same layout.
 
 Last lines of the two release runs::
 
