@@ -515,5 +515,5 @@ on integration and stand in the README's list of open items and known weaknesses
   edge.
 - The scan flush check traces the netlist and simulates no timing.
 - Revision A1 is signed off with both changes (SIGNOFF PASS, README). The variant with change 2 alone passed the
-  XOR below mcon and gave SIGNOFF PASS in a whole sign-off run of its own, with the older A1 bench list, which
-  leaves two more mutants alive than the full A1's list (README).
+  XOR below mcon and gave SIGNOFF PASS in whole sign-off runs of its own, with the older A1 bench list and with
+  the full A1's (README).

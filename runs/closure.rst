@@ -434,6 +434,12 @@ No flow script, RTL or patch changed in these runs; the databases are those of t
        16, gate-level simulation 24 of 24, coverage 99.4% and 98.2%, mutants 28 of 30 and 19 of 20 (survivors 17,
        22 and 104: the variant keeps the list without ``edges`` and ``abandon``), record 20 of 20. Its XOR below
        mcon (``make a1-c2-xor``) had passed on the same layout.
+   * - The same run with the full A1's bench list in ``design_a1_c2.json`` (``edges`` and ``abandon`` for
+       ``params`` and ``reset_both``), 6 jobs, 23:57:58 to 01:18:00, ``--out build/pde_a1_c2/signoff_list``
+     - SIGNOFF PASS (4,802 s): 31 checks passed, 3 not applicable. Bench 16 of 16, mutants 29 of 30 and 20 of 20
+       (only 17 survives), coverage 99.7% of lines and 97.8% of branches (``register_block`` lines 280 and 281
+       not reached, as in the full A1), frozen 9 of 9 (40 nets rerouted), slack 45 of 45 (+0.224 ns, +0.105 ns),
+       record 20 of 20.
 
 Last lines of the two release runs::
 
