@@ -416,6 +416,16 @@ No flow script, RTL or patch changed in these runs; the databases are those of t
    * - ``make signoff-a1`` from a second clean clone of b2372a5
      - A1 ``6_final.odb`` equal byte for byte to the signed-off one after 8,298 s; stopped at 19:21, 9 minutes into
        its ``signoff run``, to give its memory to the release runs.
+   * - ``make signoff-a1`` from a clean clone of 19c0b52, one call, 22:20:48 to 01:33:28 (8 threads, 8 sign-off
+       jobs, beside the two runs of change 2 alone below)
+     - 11,560 s in all: the A0 flow to ``6_final.odb`` 6,393 s (synthesis 51, global placement 863, spares 106, scan
+       7, detailed placement 48, clock tree 196, global route 320, detailed route 1,940, repair rounds 1,736 and
+       621, extractions 155, electrical step 310, finishing 34), ECO 242 s, A1 GDS 16 s, A1 synthesis 57 s,
+       ``signoff run`` 4,647 s, A0 GDS 15 s and XOR 185 s. SIGNOFF PASS: 29 checks passed, 5 not applicable
+       (lock: no locked copy beside the clone; record: ``--record`` writes); setup +0.225 ns, hold +0.105 ns.
+       The XOR below mcon passed. A0 and A1 ``6_final.odb``, ``.def`` and ``.v`` equal byte for byte to the
+       working build; the A1 GDS equal to it record by record once the GDS date records are left out (scratch
+       comparison); ``runs/signoff.csv`` rewritten unchanged. ``4_cts.odb`` equals the working build's here.
    * - ``signoff run signoff/pde.toml --release`` on the working build (A0 final of c90fa01), 4 jobs, 19:21 to
        21:22
      - SIGNOFF PASS at release (7,252 s): 30 checks passed, 4 not applicable (frozen, rebuilt, levels, faults);

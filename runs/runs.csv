@@ -66,3 +66,4 @@ a1 release,8f8a625,signoff run signoff/pde_a1.toml --release on the A1 layout of
 release attempts,df6bb48 to 8f8a625,signoff run --release (stopped or killed),,,,,,,"A0 first try (18:12) killed by the kernel at about 19:06 (memory); A1 tries: one stopped by hand to change the bench list, one failed design at once (17 bench runs, at most 12), one killed by the kernel at 20:06 (memory)"
 a1 change 2 alone,19c0b52,signoff run signoff/pde_a1.toml on the layout of make eco-a1-c2 (22:21:47 to 23:34:38),0.224,,0.105,,0,790574,"SIGNOFF PASS (31 passed, 3 N/A); 4,371 s at 6 jobs, no --record; frozen 9/9 with 40 nets rerouted; equiv 6/6; mutants 28/30, 19/20 (17, 22, 104 survive with the older A1 list); coverage 99.4/98.2%"
 a1 change 2 alone new list,8979da8,signoff run signoff/pde_a1.toml on the layout of make eco-a1-c2 with the full A1 bench list (23:57:58 to 01:18:00),0.224,,0.105,,0,790574,"SIGNOFF PASS (31 passed, 3 N/A); 4,802 s at 6 jobs, no --record; mutants 29/30, 20/20 (only 17 survives); coverage 99.7/97.8%"
+clean clone a1,19c0b52,make signoff-a1 from a clean clone in one call (22:20:48 to 01:33:28),0.225,,0.105,,0,790574,"11,560 s in all (A0 flow 6,393 s, ECO 242 s, signoff run 4,647 s, XOR 185 s); SIGNOFF PASS (29 passed; lock and record N/A); XOR below mcon empty; A0 and A1 final odb/def/v byte-identical to the working build; runs/signoff.csv rewritten unchanged"
