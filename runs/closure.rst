@@ -390,7 +390,7 @@ by hand on the A0 and A1 GDS: every layer below mcon matches (182 s). Change 2 a
 cells): ``signoff run --only equiv,frozen,antenna,lvs`` passed all four (6 of 6, 9 of 9, 1 of 1, 11 of 11), and
 ``make a1-c2-xor`` passed.
 
-A1 sign-off, clean clones and release runs (commits b2372a5 to 19c0b52)
+A1 sign-off, clean clones and release runs (commits b2372a5 to 8979da8)
 -----------------------------------------------------------------------
 
 No flow script, RTL or patch changed in these runs; the databases are those of the sections above.
