@@ -33,13 +33,20 @@ define input_hash
 endef
 
 # Run-time copies of the SRAM views
-# The Liberty copy drops the 0.04 ns input transition limit, which no sky130hd driver meets at the slow corner.
-$(KIT_COPY)/%.lib: $(SRAM_DIR)/lib/%_TT_1p8V_25C.lib
+# The Liberty copy holds every data, address, mask, select and enable input of both ports to 0.5 ns, the library's
+# own default_max_transition. The kit's view gives addr0, addr1 and wmask0 0.04 ns, its last input slew table
+# point, which no sky130hd driver meets at the slow corner (repair then stops, RSZ-0090), and leaves the other inputs
+# at the block's 1.5 ns. OpenSTA's set_max_transition takes no pins, so the constraints can't hold these pins
+# alone; the limit is set here, and sign-off reads the same copy (signoff/pde.toml). The clock pins keep the tree's
+# own limits. The timing tables themselves are unchanged, and beyond 0.04 ns they are extrapolated.
+$(KIT_COPY)/%.lib: $(SRAM_DIR)/lib/%_TT_1p8V_25C.lib Makefile
 	@mkdir -p $(dir $@)
-	sed -e '/max_transition *: *0\.04 *;/d' $< > $@
+	awk '/^ *(bus|pin) *\(/ { name = $$0; sub(/^ *(bus|pin) *\( */, "", name); sub(/[)[].*/, "", name) } \
+		/max_transition *: *0\.04 *;/ { next } { print } \
+		/direction *: *input *;/ && name !~ /^clk/ { print "        max_transition : 0.5 ;" }' $< > $@
 
 # The LEF copy gives every input pin a gate area, so that antenna repair protects the nets into the macros.
-$(KIT_COPY)/%.lef: $(SRAM_DIR)/lef/%.lef
+$(KIT_COPY)/%.lef: $(SRAM_DIR)/lef/%.lef Makefile
 	@mkdir -p $(dir $@)
 	awk '{ print } /DIRECTION INPUT/ { print "      ANTENNAGATEAREA 0.06 ;" }' $< > $@
 
@@ -51,8 +58,9 @@ $(RESULTS)/1_synth.v: $(RESULTS)/1_synth.hash
 	$(call run_stage,1_synth,yosys -c flow/synth.tcl)
 
 # Floorplan: scan replacement, core, macros, taps and pins, then the power grid
-$(RESULTS)/2_1_floorplan.hash: FORCE
-	$(call input_hash,flow/floorplan.tcl $(COMMON),$(KIT_VARS) $(CORE_UTILIZATION) $(CORE_ASPECT) $(MACRO_HALO) $(CURVE_CHANNEL) $(MET5_PITCH) $(MET5_OFFSET) $(MET5_WIDTH))
+# The SRAM view copies are remade whenever the Makefile's date changes, and their content decides the rerun
+$(RESULTS)/2_1_floorplan.hash: FORCE $(SRAM_VIEWS)
+	$(call input_hash,flow/floorplan.tcl $(COMMON) $(SRAM_VIEWS),$(KIT_VARS) $(CORE_UTILIZATION) $(CORE_ASPECT) $(MACRO_HALO) $(CURVE_CHANNEL) $(MET5_PITCH) $(MET5_OFFSET) $(MET5_WIDTH))
 
 $(RESULTS)/2_1_floorplan.odb: $(RESULTS)/1_synth.v $(RESULTS)/2_1_floorplan.hash $(SRAM_VIEWS)
 	$(call run_stage,2_1_floorplan,$(OPENROAD) flow/floorplan.tcl)
@@ -65,7 +73,7 @@ $(RESULTS)/2_floorplan.odb: $(RESULTS)/2_1_floorplan.odb $(RESULTS)/2_floorplan.
 
 # Global placement, spare cells and scan chains
 $(RESULTS)/3_1_global_place.hash: FORCE
-	$(call input_hash,flow/place.tcl $(COMMON),$(KIT_VARS) $(PLACE_DENSITY) $(THREADS))
+	$(call input_hash,flow/place.tcl flow/macro_edge.tcl $(COMMON),$(KIT_VARS) $(PLACE_DENSITY) $(THREADS))
 
 $(RESULTS)/3_1_global_place.odb: $(RESULTS)/2_floorplan.odb $(RESULTS)/3_1_global_place.hash
 	$(call run_stage,3_1_global_place,$(OPENROAD) flow/place.tcl)

@@ -17,6 +17,11 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 set_load 0.010 [all_outputs]
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
 set_max_transition 1.5 [current_design]
+# SRAM inputs: every address, data, write mask, chip select and write enable pin of the ten macros, both ports, is
+# held to 0.5 ns, the SRAM library's default_max_transition. Its timing tables end at 0.04 ns of input slew, so a
+# setup or hold figure at a slower pin is an extrapolation, and 0.5 ns bounds it. OpenSTA's set_max_transition takes
+# only the design, ports and clocks ("unsupported object type Pin"), so the limit is written into the run-time
+# Liberty copy that the flow and sign-off read (Makefile, SRAM views), and the specification lists it.
 
 # On-chip variation
 set_timing_derate -early -cell_delay 0.95

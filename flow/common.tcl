@@ -69,13 +69,21 @@ proc port_names {patterns} {
     return $names
 }
 
-# Keep each group of ports on its edge of the die
-# The north group stays west of the north macro row, and the tile stream takes the widest gap between the macros
-# on the east edge, which lies below u_hist_s3.
-proc constrain_pins {} {
+# Pin groups (specification, Floorplan, Pins)
+# Each group keeps to its edge and span. The north group stands at a fixed pitch of six met2 tracks (2.76 um), in
+# name order from west to east, ending 20 um west of the north macro row; the other groups are spread by the pin
+# placer within their spans, at least six tracks apart (2.76 um on met2, 4.08 um on met3), next to their logic.
+set pin_pitch_tracks 6
+set north_pitch 2.76
+
+proc north_ports {} {
+    return [lsort -dictionary [port_names {ctrl_clk ctrl_rst_n reg_* irq test_mode scan_en scan_in* scan_out*}]]
+}
+
+# West end of the north macro row, and the widest gap between the macros on the east edge (database units)
+proc pin_spans {} {
     set block [ord::get_db_block]
     set halo [ord::microns_to_dbu $::env(MACRO_HALO)]
-    set die_width [ord::dbu_to_microns [[$block getDieArea] dx]]
     set core [$block getCoreArea]
     set north_row_west [$core xMax]
     set east_edge [list [list [$core yMin] [$core yMin]] [list [$core yMax] [$core yMax]]]
@@ -100,9 +108,17 @@ proc constrain_pins {} {
         }
         set reach [expr {max($reach, $high)}]
     }
-    set north_end [expr {[ord::dbu_to_microns $north_row_west] - 20}]
-    set tile_low [expr {[ord::dbu_to_microns [lindex $gap 0]] + 20}]
-    set tile_high [expr {[ord::dbu_to_microns [lindex $gap 1]] - 20}]
+    return [list $north_row_west {*}$gap]
+}
+
+# Keep the south, west and east groups on their edges
+# The tile stream takes the widest gap between the macros on the east edge, which lies below u_hist_s3.
+proc constrain_pins {} {
+    set block [ord::get_db_block]
+    set die_width [ord::dbu_to_microns [[$block getDieArea] dx]]
+    lassign [pin_spans] north_row_west tile_low tile_high
+    set tile_low [expr {[ord::dbu_to_microns $tile_low] + 20}]
+    set tile_high [expr {[ord::dbu_to_microns $tile_high] - 20}]
 
     # Video in at the west half of the south edge
     set_io_pin_constraint -region bottom:40-[expr {$die_width / 2}] \
@@ -113,10 +129,23 @@ proc constrain_pins {} {
 
     # Tile stream at the east edge
     set_io_pin_constraint -region right:$tile_low-$tile_high -pin_names [port_names {m_tile_*}]
+}
 
-    # Register port, control clock and test ports in the northwest corner
-    set_io_pin_constraint -region top:20-$north_end \
-        -pin_names [port_names {ctrl_clk ctrl_rst_n reg_* irq test_mode scan_en scan_in* scan_out*}]
+# Register port, control clock and test ports at a fixed pitch on met2, west of the north macro row
+# The first pin stands on a met2 track (offset 0.23 um, pitch 0.46 um), and so does every later one, six tracks on.
+proc place_north_pins {} {
+    set block [ord::get_db_block]
+    set die [$block getDieArea]
+    set names [north_ports]
+    set count [llength $names]
+    set east_end [expr {[ord::dbu_to_microns [lindex [pin_spans] 0]] - 20}]
+    set x [expr {0.23 + 0.46 * floor(($east_end - ($count - 1) * $::north_pitch - 0.23) / 0.46)}]
+    set y [expr {[ord::dbu_to_microns [$die yMax]] - 1.0}]
+    foreach name $names {
+        place_pin -pin_name $name -layer met2 -location [list [format %.2f $x] $y] -pin_size {0.28 2.0} \
+            -force_to_die_boundary
+        set x [expr {$x + $::north_pitch}]
+    }
 }
 
 proc place_all_pins {} {
@@ -124,5 +153,6 @@ proc place_all_pins {} {
 
     # Put the core clock at the southwest corner, beside the aligner
     place_pin -pin_name core_clk -layer met2 -location {20.01 1.0} -pin_size {0.28 2.0} -force_to_die_boundary
-    place_pins -hor_layers met3 -ver_layers met2 -min_distance 1 -min_distance_in_tracks
+    place_north_pins
+    place_pins -hor_layers met3 -ver_layers met2 -min_distance $::pin_pitch_tracks -min_distance_in_tracks
 }

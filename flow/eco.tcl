@@ -164,8 +164,9 @@ proc electrical_violators {} {
 
 # Upsize the drivers of slew and capacitance violators, one drive strength a step, up to three steps
 # Upsizing keeps every net and its extracted wires, so each step is judged on the routed parasitics. Buffering
-# would make new nets, which the session can only estimate by wire load (EST-0027): the second round's
-# repair_design put a clkbuf_1 on a net of 140 fF in this way, and sign-off found it at 2.59 ns against 1.5 ns.
+# makes new nets, which the session can only estimate by wire load (EST-0027): the second round's repair_design
+# once put a clkbuf_1 on a net of 140 fF in this way, and sign-off found it at 2.59 ns against 1.5 ns. Upsizing
+# therefore comes first, and buffering only for what it leaves.
 proc upsize_violators {} {
     set resized [dict create]
     for {set step 1} {$step <= 3} {incr step} {
@@ -251,11 +252,19 @@ puts "Clock trim: [dict size $trimmed] delay cells one step faster"
 # The global router runs here without the layer adjustments of the routing stage: with the routed wires in place
 # they left too little room, and the guides that the antenna repair then wrote were marked congested, which the
 # detailed router refuses (DRT-0352).
-# The electrical step after the last round only upsizes the drivers of slew and capacitance violators, judged
-# on the extraction of the last round's wires, and then checks setup and hold on the same parasitics.
+# The electrical step after the last round first upsizes the drivers of slew and capacitance violators, judged
+# on the extraction of the last round's wires. A violator that three steps of upsizing leave is then buffered by
+# repair_design, whose new nets the session can only estimate; sign-off judges them on their own extraction.
+# Setup and hold are then checked on the same parasitics.
 global_route -start_incremental
 if {$::env(ECO_STEP) eq "electrical"} {
     upsize_violators
+    set left [electrical_violators]
+    puts "Electrical: [llength $left] drivers of violators left after upsizing"
+    if {[llength $left]} {
+        repair_design -slew_margin 5 -cap_margin 5
+        puts "Electrical: [llength [electrical_violators]] drivers of violators left after buffering"
+    }
     report_worst_slack -max
     report_worst_slack -min
 } else {

@@ -128,3 +128,98 @@ proc repair_antennas_placed {args} {
         check_placement -verbose
     }
 }
+
+# Place the drivers of the SRAM inputs at their pins
+# Every data, address, mask, select and enable input of a macro is held to 0.5 ns of slew (the run-time Liberty
+# copy; Makefile). A flip-flop whose output goes to pins of one macro only moves to the middle of those pins. Any
+# other net gets a buf_2 for each macro at the middle of its pins there: a gate moved to the pin took the long wire
+# onto its input instead, and passed its slow input edge on (a nand2_1 at 33 um from addr0 gave 0.55 ns). Each cell
+# is then moved to the nearest open point outside the halo, so that the wire from driver to pin crosses little more
+# than the halo. Tie cells are left to repair_tie_fanout and macro_ties, and clock pins to the tree.
+proc place_macro_drivers {} {
+    set block [ord::get_db_block]
+    set buffer [[ord::get_db] findMaster sky130_fd_sc_hd__buf_2]
+    set nets [dict create]
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set mterm [$iterm getMTerm]
+            set net [$iterm getNet]
+            if {[$mterm getIoType] ne "INPUT" || [$mterm getSigType] ne "SIGNAL" || $net eq "NULL"} {
+                continue
+            }
+            if {[string match clk* [$mterm getName]]} {
+                continue
+            }
+            dict set nets [$net getName] $net
+        }
+    }
+    set moved {}
+    set buffers 0
+    dict for {name net} $nets {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || [llength [$net getBTerms]] > 0} {
+            puts "Macro drivers: $name has no driving cell"
+            continue
+        }
+        set driver_inst [$driver getInst]
+        if {[string match sky130_fd_sc_hd__conb_* [[$driver_inst getMaster] getName]]} {
+            continue
+        }
+        # Group the macro pins of the net by macro, and see whether other cells load it too
+        set groups [dict create]
+        set other_loads 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set load [$iterm getInst]
+            if {[[$load getMaster] isBlock]} {
+                dict lappend groups [$load getName] $iterm
+            } else {
+                incr other_loads
+            }
+        }
+        if {[dict size $groups] == 1 && $other_loads == 0 && [[$driver_inst getMaster] isSequential]} {
+            set_center $driver_inst [pins_center [lindex [dict values $groups] 0]]
+            lappend moved $driver_inst
+            continue
+        }
+        dict for {macro iterms} $groups {
+            set index [incr buffers]
+            set inst [odb::dbInst_create $block $buffer macro_driver_$index]
+            set out [odb::dbNet_create $block macro_driver_net_$index]
+            foreach iterm $iterms {
+                $iterm disconnect
+                $iterm connect $out
+            }
+            [$inst findITerm A] connect $net
+            [$inst findITerm X] connect $out
+            set_center $inst [pins_center $iterms]
+            lappend moved $inst
+        }
+    }
+    puts "Macro drivers: [expr {[llength $moved] - $buffers}] flip-flops moved to their macro pins, $buffers buffers added"
+    move_out_of_blockages $moved
+    return $moved
+}
+
+proc pins_center {iterms} {
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $iterms {
+        set box [$iterm getBBox]
+        incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+        incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    return [list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]]
+}
+
+proc set_center {inst point} {
+    lassign $point x y
+    set master [$inst getMaster]
+    $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+    $inst setPlacementStatus PLACED
+}

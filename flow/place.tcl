@@ -1,6 +1,7 @@
 # Global placement
 
 source flow/common.tcl
+source flow/macro_edge.tcl
 load_stage 2_floorplan
 read_constraints
 set_dont_use_cells
@@ -16,7 +17,10 @@ buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_2
 # Place again with timing
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
 
-# Connect the buffers that timing-driven placement added
+# Put the drivers of the SRAM inputs at the macro pins, before the spare cells and the scan chains take their places
+place_macro_drivers
+
+# Connect the buffers that timing-driven placement and the macro drivers added
 connect_supplies
 
 estimate_parasitics -placement

@@ -130,14 +130,28 @@ foreach inst $macros {
         "$name [$inst getOrient], port-0 data pins facing $facing"
 }
 
-# Check pin sides
+# Check pin groups against the specification's edges, spans and pitches (Floorplan, Pins)
 set die [$block getDieArea]
+set halo [expr {$::env(MACRO_HALO) * $dbu}]
 set north_row_west [$core xMax]
+set east_blocked {}
 foreach inst $macros {
-    if {[[$inst getBBox] yMax] > [$core yMax] - $::env(MACRO_HALO) * $dbu} {
-        set north_row_west [expr {min($north_row_west, [[$inst getBBox] xMin])}]
+    set box [$inst getBBox]
+    if {[$box yMax] > [$core yMax] - $halo} {
+        set north_row_west [expr {min($north_row_west, [$box xMin])}]
+    }
+    if {[$box xMax] > [$core xMax] - $halo} {
+        lappend east_blocked [list [expr {[$box yMin] - $halo - 20 * $dbu}] [expr {[$box yMax] + $halo + 20 * $dbu}]]
     }
 }
+set groups {
+    south {^(core_rst_n|s_ref_|s_tst_)} met2 2.76 0
+    west  {^m_ovl_}                     met3 4.08 0
+    east  {^m_tile_}                    met3 4.08 0
+    north {^(ctrl_clk|ctrl_rst_n|reg_|irq$|test_mode$|scan_en$|scan_in|scan_out)} met2 2.76 1
+}
+set counts {south 69 west 11 east 35 north 96}
+set placed [dict create]
 set wrong 0
 foreach bterm [$block getBTerms] {
     set name [$bterm getName]
@@ -148,32 +162,86 @@ foreach bterm [$block getBTerms] {
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
     set edge [expr {$y <= [$die yMin] + 1000 ? "south" : $y >= [$die yMax] - 1000 ? "north" : $x <= [$die xMin] + 1000 ? "west" : "east"}]
-    if {[regexp {^(core_clk|core_rst_n|s_ref_|s_tst_)} $name]} {
-        set want south
-    } elseif {[string match m_ovl_* $name]} {
-        set want west
-    } elseif {[string match m_tile_* $name]} {
-        set want east
-    } else {
-        set want north
-    }
     set layer [[[lindex [[lindex [$bterm getBPins] 0] getBoxes] 0] getTechLayer] getName]
-    set ok [expr {$edge eq $want && $layer in {met1 met2 met3 met4}}]
-    if {$want eq "north" && $x > $north_row_west} {
-        set ok 0
+    if {$name eq "core_clk"} {
+        if {$edge ne "south" || $x > [$die xMin] + 100 * $dbu || $layer ne "met2"} {
+            incr wrong
+            puts "     core_clk on the $edge edge at x [um $x] on $layer, wanted the southwest corner"
+        }
+        continue
     }
-    if {$want eq "south" && $x > ([$die xMin] + [$die xMax]) / 2} {
-        set ok 0
+    set want ""
+    foreach {group pattern group_layer pitch exact} $groups {
+        if {[regexp $pattern $name]} {
+            set want $group
+            break
+        }
     }
-    if {$name eq "core_clk" && $x > [$die xMin] + 100 * $dbu} {
-        set ok 0
-    }
-    if {!$ok} {
+    if {$want eq "" || $edge ne $want || $layer ne $group_layer} {
         incr wrong
-        puts "     $name on the $edge edge on $layer, wanted $want"
+        puts "     $name on the $edge edge on $layer, wanted [expr {$want eq "" ? "no group" : "$want on $group_layer"}]"
+        continue
     }
+    set along [expr {$want in {south north} ? $x : $y}]
+    set inside 1
+    switch $want {
+        south {
+            set inside [expr {$x >= [$die xMin] + 40 * $dbu && $x <= ([$die xMin] + [$die xMax]) / 2}]
+        }
+        west {
+            set inside [expr {$y >= 950 * $dbu && $y <= 1250 * $dbu}]
+        }
+        east {
+            foreach span $east_blocked {
+                if {$y >= [lindex $span 0] && $y <= [lindex $span 1]} {
+                    set inside 0
+                }
+            }
+            set inside [expr {$inside && $y >= [$core yMin] && $y <= [$core yMax]}]
+        }
+        north {
+            set inside [expr {$x <= $north_row_west - 20 * $dbu + $dbu / 100}]
+        }
+    }
+    if {!$inside} {
+        incr wrong
+        puts "     $name at [um $along] um on the $edge edge, outside its span"
+    }
+    dict lappend placed $want [list $along $name]
 }
-result [expr {$wrong == 0}] "pins by edge, core_clk at the southwest corner, signal pins on met1 to met4"
+result [expr {$wrong == 0}] "pins by edge, span and layer, core_clk at the southwest corner"
+
+# Check each group's count and pitch along its edge
+# The north group stands at exactly 2.76 um in name order and ends 20 um west of the north row; the others keep
+# at least their pitch.
+foreach {group pattern group_layer pitch exact} $groups {
+    set pins [lsort -integer -index 0 [expr {[dict exists $placed $group] ? [dict get $placed $group] : {}}]]
+    set ok [expr {[llength $pins] == [dict get $counts $group]}]
+    set smallest ""
+    set largest ""
+    foreach previous [lrange $pins 0 end-1] next [lrange $pins 1 end] {
+        set gap [um [expr {[lindex $next 0] - [lindex $previous 0]}]]
+        set smallest [expr {$smallest eq "" ? $gap : min($smallest, $gap)}]
+        set largest [expr {$largest eq "" ? $gap : max($largest, $gap)}]
+    }
+    if {$smallest eq "" || $smallest < $pitch - 0.005 || ($exact && $largest > $pitch + 0.005)} {
+        set ok 0
+    }
+    if {$exact && [llength $pins]} {
+        set names [lmap pin $pins {lindex $pin 1}]
+        if {$names ne [lsort -dictionary $names]} {
+            set ok 0
+            puts "     $group pins not in name order"
+        }
+        set east_end [um [lindex $pins end 0]]
+        if {abs($east_end - ([um $north_row_west] - 20)) > 0.46} {
+            set ok 0
+            puts "     $group row ends at $east_end um, [um $north_row_west] - 20 um wanted"
+        }
+    }
+    result $ok [format "%s group: %d pins (%d wanted), pitch %s to %s um (%s %.2f um)" $group [llength $pins] \
+        [dict get $counts $group] $smallest $largest [expr {$exact ? "exactly" : "at least"}] $pitch]
+}
 
 # Check the supplies
 set unconnected 0

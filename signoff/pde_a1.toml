@@ -35,23 +35,20 @@ sdc = ["constraints/shift.sdc"]
 # SRAM macros
 # The bench models stand in for the kit's verbose ones. The layout is made with the run-time LEF copies, which give
 # every input pin an antenna gate area, so that the antenna check sees the nets into the macros as the flow did.
+# The Liberty copies hold every data, address, mask, select and enable input to 0.5 ns of slew, the library's
+# default_max_transition, in place of the kit's 0.04 ns on addr0, addr1 and wmask0 (Makefile, SRAM views), so
+# these pins are judged against 0.5 ns and need no [[timing.macro_pin]] entry.
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 lef = "build/kit/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+lib = "build/kit/sky130_sram_1kbyte_1rw1r_32x256_8.lib"
 model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 lef = "build/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+lib = "build/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lib"
 model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
-
-# SRAM input slew
-[[timing.macro_pin]]
-name = [
-  "u_tf/u_curve_*/u_macro/addr0*", "u_tf/u_curve_*/u_macro/addr1*", "u_tf/u_curve_*/u_macro/wmask0*",
-  "u_csf/u_*/u_macro/addr0*", "u_csf/u_*/u_macro/addr1*", "u_csf/u_*/u_macro/wmask0*",
-]
-reason = "the SRAM Liberty limits addr0, addr1 and wmask0 to 0.04 ns, which no sky130hd driver meets at the slow corner; these pins are held to the 1.5 ns of the constraints instead"
 
 # Tile stream kind field
 [[allow]]
