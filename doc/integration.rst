@@ -362,9 +362,83 @@ capturing flop outside, must fit within the budget after the two clock trees are
      -
      - Asynchronous, released by the synchronizer of its own domain
 
-``scan_en`` and ``test_mode`` are held at 0 in ``func``. In ``shift`` they are held at 1, every port has 10.0 ns
-in and out (a quarter of the 40 ns period), and the resets keep their 11.2 ns bound. Crossings between
-``core_clk`` and ``ctrl_clk`` are bounded to 11.2 ns inside the block and need nothing from you.
+``scan_en`` and ``test_mode`` are held at 0 in ``func``. In ``shift`` both are held at 1. In ``capture``
+``test_mode`` is held at 1 and ``scan_en`` is free (section Scan). In both test modes every port has 10.0 ns in
+and out (a quarter of the 40 ns period), ``scan_en`` in capture too, and the resets keep their 11.2 ns bound. Crossings
+between ``core_clk`` and ``ctrl_clk`` are bounded to 11.2 ns inside the block and need nothing from you in
+functional operation.
+
+Port drive and load
+===================
+
+The constraints drive every input, clocks included, with a ``sky130_fd_sc_hd__buf_4`` standing at the pin, and
+load every output with 10 fF. Your side of each port must stay within that. The wire figures below use the kit's
+wire capacitance of 0.136 fF/um on met2 (south and north pins) and 0.215 fF/um on met3 (west and east pins), from
+the platform's RC settings (``setRC.tcl``), and the delays and slews are those of the ``buf_4`` arc in the ss
+Liberty (100 C, 1.60 V) with a sharp input edge, as the constraints apply it, computed in OpenSTA.
+
+.. list-table:: Your side of the ports
+   :header-rows: 1
+   :widths: 26 26 48
+
+   * - Requirement
+     - Figure
+     - Derivation
+   * - Buffer at each output pin
+     - within 54 um of met2 or 34 um of met3
+     - The 10 fF load less the 2.51 fF input of a ``buf_4`` (its rising figure). A larger buffer must stand closer
+   * - Driver of each input
+     - ``buf_4`` or stronger
+     - The driving cell of the constraints
+   * - Wire from your driver to each input pin
+     - at most 73 um of met2 or 46 um of met3
+     - 10 fF, the load that the outputs are allowed. It makes a ``buf_4`` up to 0.04 ns slower, and its resistance
+       adds up to 0.02 ns into the large register-port pins, so count 0.05 ns of your budget for it
+   * - Slew at each input pin
+     - table below
+     - A ``buf_4`` into the pin's capacitance plus the 10 fF of wire, rising edge (the slower one)
+
+.. list-table:: Input pins (clock tree database of the release 1.1 build, placement parasitics)
+   :header-rows: 1
+
+   * - Pins
+     - Capacitance (fF)
+     - Slew at ss (ns)
+   * - ``s_ref_*``, ``s_tst_*``
+     - 21.6
+     - 0.16
+   * - ``m_tile_tready``
+     - 8.4
+     - 0.11
+   * - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``
+     - 246.6
+     - 1.10
+   * - ``core_rst_n``
+     - 5.7
+     - 0.10
+   * - ``ctrl_rst_n``
+     - 230.6
+     - 1.04
+   * - ``scan_in``
+     - 9.7
+     - 0.11
+   * - ``scan_en``
+     - 117.6
+     - 0.56
+   * - ``test_mode``
+     - 26.8
+     - 0.18
+   * - ``core_clk``
+     - 40.8
+     - 0.24
+   * - ``ctrl_clk``
+     - 15.8
+     - 0.14
+
+The capacitance is the largest of the group, wire included. The register port inputs and ``ctrl_rst_n`` carry
+about 1.4 mm of the block's own wire, because their buffers stand beside the register block, and ``scan_en``
+drives the top of its buffer tree. The Liberty views give every pin's figure for the final layout, and a slew for
+it follows from the same ``buf_4`` arc.
 
 Power
 =====
@@ -411,6 +485,13 @@ Every flip-flop is a scan flip-flop in one of eight chains. Chains 0 to 6 shift 
 every gated register shifts. Hold both reset pins high while you shift, because ``test_mode`` connects them
 straight to the reset nets. In mission mode, tie ``scan_en`` and ``test_mode`` to 0.
 
+To capture, set ``scan_en`` to 0, keep ``test_mode`` at 1 and pulse one clock at the 25 MHz of shift. Each capture
+cycle must pulse ``core_clk`` or ``ctrl_clk``, never both. The paths between the two domains are timed for setup
+only, and the two clock trees are not balanced against each other, so a crossing pulsed on both sides at once would
+race. Change a reset pin that a pattern pulses only while both clocks are low and at least 11.2 ns before the next
+rising edge at the clock pins. Drive ``scan_en`` like the other inputs, within 10 ns of the clock: the ``capture``
+constraints time it to every scan enable pin for setup and hold.
+
 .. list-table:: Chains of the final netlist (flow of commit c90fa01, ``make scan-flush``)
    :header-rows: 1
 
@@ -438,8 +519,8 @@ straight to the reset nets. In mission mode, tie ``scan_en`` and ``test_mode`` t
 The chains are stitched by location after global placement and hold the spare flip-flops too, and their lengths
 change with the spare population. The final database of c90fa01 has 1,582 flip-flops on each core chain and 211
 on chain 7 (11,285 in all). Take the lengths for your test program from the netlist that you receive, as ``make
-scan-flush`` prints them. The constraints time two modes, ``func`` and ``shift``. Capture with ``scan_en`` low and
-``test_mode`` high is not a mode of its own.
+scan-flush`` prints them. The constraints time three modes, ``func``, ``shift`` and ``capture``, and the specification
+(section Test) shows which of them times each class of capture path.
 
 Hand-off views
 ==============
@@ -471,9 +552,9 @@ Hand-off views
      - ``pde_ss.spef``, ``pde_tt.spef``, ``pde_ff.spef``
      - Parasitics extracted with the maximum, nominal and minimum RC rules
    * - SDC
-     - ``pde_func.sdc``, ``pde_shift.sdc``
-     - Constraints of ``func`` and ``shift`` as applied to the built tree, with the port budgets resolved to
-       numbers
+     - ``pde_func.sdc``, ``pde_shift.sdc``, ``pde_capture.sdc``
+     - Constraints of ``func``, ``shift`` and ``capture`` as applied to the built tree, with the port budgets
+       resolved to numbers
 
 The Liberty models are written without the input driving cell, so their input arcs do not hold the delay of the
 ``buf_4`` of the constraints, and your own driver comes on top. The SRAMs have a typical-corner timing model only,

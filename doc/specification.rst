@@ -361,6 +361,14 @@ one frame meets an access of the next (section Frames and boundaries).
 Curve reads are half-cycle reads: the macro samples the address at a rising edge, its data is valid after the
 falling edge of the same cycle, and the reading unit captures it at the next rising edge.
 
+Every data, address, write mask, chip select and write enable input of both ports of the ten macros is held to
+0.5 ns of slew at every corner, the SRAM library's own default_max_transition. The library's timing tables end at
+0.04 ns of input slew, which no sky130hd driver meets at the slow corner, so the setup and hold figures at these
+pins are extrapolated from the tables' last point and are estimates; 0.5 ns bounds how far. The cell that drives
+each of these pins stands just outside the macro's halo at that pin: the driver itself where its net goes to one
+macro only, otherwise a buffer for each macro. The limit is written into the flow's run-time copy of the SRAM
+Liberty, which sign-off reads too, because OpenSTA's set_max_transition takes no pins.
+
 Floorplan
 =========
 
@@ -428,7 +436,7 @@ edges.
      - 416.5 um tall, with about 430 um to each row. A quarter turn would run its met4 pins across the met4
        direction, which left 318 spacing errors in a routed trial
 
-The 309 um at the west end of the north row hold the 96 north pins at 2.5 um pitch and the register block. That
+The 309 um at the west end of the north row hold the 96 north pins at 2.76 um pitch (section Pins) and the register block. That
 gap shrinks by 5.2 um for each 0.01 mm2 of cell area below the plan and grows as much above it. The filter bank fills the centre and east between the rows, the pooling unit sits on the east edge
 below ``u_hist_s3`` beside the tile pins, and the register block and test logic take the northwest corner west of
 the north row. Soft blockages keep logic out of the mouths of the macro channels. After global placement the wire
@@ -440,24 +448,43 @@ Pins
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 56 30
+   :widths: 10 40 8 24 18
 
    * - Edge
      - Ports
      - Count
+     - Span
+     - Pitch
    * - South
-     - ``core_clk`` at the southwest corner, ``core_rst_n``, ``s_ref_*``, ``s_tst_*``, on the west half
+     - ``core_clk`` at the southwest corner (x = 20.01 um), ``core_rst_n``, ``s_ref_*``, ``s_tst_*``
      - 70
+     - x = 40 um to the middle of the die
+     - at least 2.76 um (six met2 tracks)
    * - West
      - ``m_ovl_*``
      - 11
+     - y = 950 to 1,250 um
+     - at least 4.08 um (six met3 tracks)
    * - East
      - ``m_tile_*``
      - 35
+     - the widest gap between the east edge's macros and their halos, 20 um in from each end (below
+       ``u_hist_s3``)
+     - at least 4.08 um (six met3 tracks)
    * - North
      - ``ctrl_clk``, ``ctrl_rst_n``, ``reg_*``, ``irq``, ``test_mode``, ``scan_en``, ``scan_in``,
-       ``scan_out``, in the 240 um west of the north row
-     - 96, at a pitch of 2.5 um
+       ``scan_out``, in name order from west to east
+     - 96
+     - 262.2 um, ending 20 um west of the north row
+     - 2.76 um exactly (six met2 tracks)
+
+The north pins stand at one fixed pitch on met2, so that the chip's register and test wiring meets a regular row.
+The plan's 2.5 um is not a multiple of the 0.46 um met2 track pitch, so 96 pins can't all stand on tracks at it;
+six tracks, 2.76 um, is the nearest track pitch not below 2.5 um. The row then spans 95 x 2.76 = 262.2 um of the
+309 um at the west end of the north row (section Macro rows), from x = 23.2 to 285.4 um at a 3,219.5 um core.
+The other groups are spread by the pin placer next to their logic within their spans, at least six tracks apart.
+Every signal pin stands on a track of its layer. ``scripts/check_floorplan.tcl`` holds each group to its edge,
+span and pitch.
 
 Signals route on met1 to met4. Met5 carries power only.
 
@@ -603,13 +630,87 @@ grid script.
 Test
 ====
 
-Every flip-flop is a scan flip-flop (``sdfxtp`` or ``sdfrtp``). There are eight chains: seven in the core domain
-(``scan_in[6:0]`` to ``scan_out[6:0]``) and one in the control domain (``scan_in[7]`` to ``scan_out[7]``). No
-chain crosses a clock domain, so no lockup latch is needed. Chains are stitched by location after global
-placement, and no chain ends on the first stage of a synchronizer. Clock gates take their test enable from
-``scan_en``, so every gated register shifts. ``test_mode`` bypasses both reset synchronizers, so the reset ports
-drive the reset nets directly in test. In the ``func`` mode ``scan_en`` and ``test_mode`` are held at 0, and in
-``shift`` at 1, with both clocks at 25 MHz. The RTL ties ``scan_out`` to 0, and the flow inserts the chains.
+Every flip-flop is a scan flip-flop (``sdfxtp``, ``sdfrtp`` or ``sdfstp``). There are eight chains: seven in the
+core domain (``scan_in[6:0]`` to ``scan_out[6:0]``) and one in the control domain (``scan_in[7]`` to
+``scan_out[7]``). No chain crosses a clock domain, so no lockup latch is needed. Chains are stitched by location
+after global placement, and no chain ends on the first stage of a synchronizer. Clock gates take their test enable
+from ``scan_en``, so every gated register shifts. ``test_mode`` bypasses both reset synchronizers, so the reset
+ports drive the reset nets directly in test. The RTL ties ``scan_out`` to 0, and the flow inserts the chains.
+
+The tester runs both clocks at 25 MHz (40 ns) to shift and to capture. To shift, ``scan_en`` and ``test_mode`` are
+high and both clocks run. To capture, ``scan_en`` is low, ``test_mode`` stays high, and each capture cycle pulses
+either ``core_clk`` or ``ctrl_clk``, never both. The two clock trees are not balanced against each other, so a
+crossing that launched and captured on the same pulse would race. In test, the reset pins change only while both
+clocks are low, at least 11.2 ns before the next rising edge at the clock pins, and ``scan_en`` is driven like
+any other input, within a quarter of the period. In functional operation ``scan_en`` and ``test_mode`` are tied
+low.
+
+.. list-table:: Constraint modes
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_en``
+     - ``test_mode``
+     - ``core_clk``, ``ctrl_clk``
+   * - ``func``
+     - 0
+     - 0
+     - 11.223 ns, 20.0 ns
+   * - ``shift``
+     - 1
+     - 1
+     - 40 ns, 40 ns
+   * - ``capture``
+     - not held
+     - 1
+     - 40 ns, 40 ns
+
+Capture differs from shift only in ``scan_en``. It reaches nothing but the ``SCE`` pins of the scan flip-flops and
+clock gates, and no setup or hold check of these cells in the Liberty depends on ``SCE``, so holding ``scan_en`` at
+1 removes no check: ``shift`` times the data inputs, clock-gate enables and reset bypass as capture uses them. On
+the clock tree database of the release 1.1 build (OpenSTA at ss and ff, placement parasitics), the shift constraints
+with ``scan_en`` held at 0 instead of 1 gave the same setup and hold slack as ``shift`` at all 24,310 endpoints.
+What neither ``func`` nor ``shift`` times is ``scan_en`` itself, which both hold constant, so its fall before the
+capture pulse and its rise after it reach the 12,422 scan enable pins unchecked. ``capture`` leaves ``scan_en`` free
+and times it as an input of both clocks, 10 ns from their mean arrival, with setup and hold, and times every other
+path as ``shift`` does. On the same database the farthest scan enable pin is 7.70 ns from the ``scan_en`` pin at
+ss.
+
+.. list-table:: Capture paths by class
+   :header-rows: 1
+   :widths: 24 14 62
+
+   * - Paths
+     - Timed in
+     - Reason
+   * - Register to register in each domain
+     - ``func``, ``shift``
+     - ``func`` at 11.223 and 20.0 ns, ``shift`` at 40 ns with ``test_mode`` high as in capture
+   * - Clock-gate enables
+     - ``func``, ``shift``
+     - With ``scan_en`` low the enable alone opens the gate, as in functional operation, and its check does not
+       depend on ``SCE``
+   * - Reset bypass
+     - ``shift``
+     - Exists only with ``test_mode`` high. On the clock tree database the two reset pins reach 502 endpoints:
+       the reset pins of their registers, the other domain's reset-level synchronizer and the enables of eight
+       clock gates. Bounded to 11.2 ns, with no hold check
+   * - Ports
+     - ``shift``
+     - The tester drives and strobes them at 40 ns, with 10 ns of each period outside the block
+   * - SRAMs
+     - ``func``, ``shift``
+     - Inputs from registers and read data in the half cycle after the falling edge, 5.61 ns in ``func`` and
+       20 ns at 40 ns
+   * - Crossings between ``core_clk`` and ``ctrl_clk``
+     - all three
+     - Bounded to 11.2 ns for setup. One clock per capture cycle puts launch and capture on different pulses, so
+       no hold check applies. With both clocks pulsed together, the held frame height from the register block
+       would miss hold into the video input by 0.35 ns at ff on the clock tree database
+   * - ``scan_en`` to every ``SCE`` pin
+     - ``capture``
+     - Held constant in ``func`` and ``shift``. Timed as an input of both clocks at a quarter of the period,
+       setup and hold
 
 Spare cells
 ===========

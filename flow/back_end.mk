@@ -51,7 +51,7 @@ route: $(RESULTS)/5_route.odb
 eco: $(RESULTS)/5_eco.odb
 finish: $(RESULTS)/6_final.gds $(RESULTS)/6_final.v $(RESULTS)/6_final.def $(RESULTS)/final.png
 views: $(VIEWS)/$(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib $(VIEWS)/$(DESIGN)_$(corner).spef) \
-	$(foreach mode,func shift,$(VIEWS)/$(DESIGN)_$(mode).sdc) $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).v
+	$(foreach mode,func shift capture,$(VIEWS)/$(DESIGN)_$(mode).sdc) $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).v
 
 # KLayout technology for streaming
 # The copy names its LEFs by absolute path, because a relative path counts from the DEF's folder. The kit's

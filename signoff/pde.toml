@@ -14,7 +14,7 @@ synth = "$results/1_synth.v"
 odb = "$results/6_final.odb"
 gds = "$results/6_final.gds"
 
-# Functional mode and scan shift
+# Functional mode, scan shift and scan capture
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
@@ -22,6 +22,17 @@ sdc = ["constraints/func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+
+# Scan capture: test_mode high, scan_en free, one clock pulsed at the shift rate (specification, Test)
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+
+[[timing.clock]]
+name = "*"
+modes = ["capture"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 1.2]
 
 # SRAM macros
 # The bench models stand in for the kit's verbose ones. The layout is made with the run-time LEF copies, which give

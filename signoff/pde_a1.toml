@@ -23,7 +23,7 @@ start = "$results/6_final.odb"
 keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
 layers = ["met5", "via4"]
 
-# Functional mode and scan shift
+# Functional mode, scan shift and scan capture
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
@@ -31,6 +31,17 @@ sdc = ["constraints/func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+
+# Scan capture: test_mode high, scan_en free, one clock pulsed at the shift rate (specification, Test)
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+
+[[timing.clock]]
+name = "*"
+modes = ["capture"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 1.2]
 
 # SRAM macros
 # The bench models stand in for the kit's verbose ones. The layout is made with the run-time LEF copies, which give
