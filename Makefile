@@ -58,11 +58,12 @@ $(RESULTS)/1_synth.v: $(RESULTS)/1_synth.hash
 	$(call run_stage,1_synth,yosys -c flow/synth.tcl)
 
 # Floorplan: scan replacement, core, macros, taps and pins, then the power grid
-# The SRAM view copies are remade whenever the Makefile's date changes, and their content decides the rerun
+# The SRAM view copies are remade whenever the Makefile's date changes, and only their content, through this hash,
+# decides the rerun
 $(RESULTS)/2_1_floorplan.hash: FORCE $(SRAM_VIEWS)
 	$(call input_hash,flow/floorplan.tcl $(COMMON) $(SRAM_VIEWS),$(KIT_VARS) $(CORE_UTILIZATION) $(CORE_ASPECT) $(MACRO_HALO) $(CURVE_CHANNEL) $(MET5_PITCH) $(MET5_OFFSET) $(MET5_WIDTH))
 
-$(RESULTS)/2_1_floorplan.odb: $(RESULTS)/1_synth.v $(RESULTS)/2_1_floorplan.hash $(SRAM_VIEWS)
+$(RESULTS)/2_1_floorplan.odb: $(RESULTS)/1_synth.v $(RESULTS)/2_1_floorplan.hash
 	$(call run_stage,2_1_floorplan,$(OPENROAD) flow/floorplan.tcl)
 
 $(RESULTS)/2_floorplan.hash: FORCE
@@ -116,3 +117,4 @@ include flow/signoff.mk
 include flow/own_checks.mk
 include flow/ci.mk
 include flow/a1.mk
+include flow/paths.mk

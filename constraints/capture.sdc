@@ -81,6 +81,13 @@ set_input_delay {*}$core_arrival -min 0.0 [get_ports {scan_en test_mode}]
 set_input_delay {*}$ctrl_arrival -max 10.0 -add_delay [get_ports {scan_en test_mode}]
 set_input_delay {*}$ctrl_arrival -min 0.0 -add_delay [get_ports {scan_en test_mode}]
 
+# Scan enable into each domain against its own clock
+# scan_en carries one budget against each clock, and each domain's scan enable pins are timed against their own. Its
+# budget against one clock into the other clock's registers is no path of the tester's, which changes scan_en in
+# step with the clock that it pulses next, so that pairing is cut, setup and hold.
+set_false_path -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks ctrl_clk]
+set_false_path -from [get_clocks ctrl_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
+
 # Resets
 # Each raw reset drives its reset net through the test bypass and changes only while both clocks are low, so its
 # delay through the bypass is bounded to one core period, and its hold is not checked.

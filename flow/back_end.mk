@@ -57,7 +57,8 @@ views: $(VIEWS)/$(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN
 # The copy names its LEFs by absolute path, because a relative path counts from the DEF's folder. The kit's
 # template streams the DEF's fill to layers of its own, so each metal's fill is mapped to its fill datatype, and it
 # streams placement blockages to a stray layer, so those are left out.
-$(KLAYOUT_TECH): $(PLATFORM_DIR)/sky130hd.lyt $(TECH_LEF) $(CELL_LEF) $(SRAM_VIEWS)
+# It names the LEF copies by path only, so they need to exist but their date does not matter.
+$(KLAYOUT_TECH): $(PLATFORM_DIR)/sky130hd.lyt $(TECH_LEF) $(CELL_LEF) | $(SRAM_VIEWS)
 	@mkdir -p $(dir $@)
 	sed -e "s|<lef-files>.*</lef-files>|$(foreach lef,$(abspath $(TECH_LEF) $(CELL_LEF) $(foreach macro,$(SRAM_MACROS),$(KIT_COPY)/$(macro).lef)),<lef-files>$(lef)</lef-files>)|" \
 		-e "s|<produce-blockages>true|<produce-blockages>false|" \
