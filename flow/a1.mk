@@ -95,15 +95,18 @@ $(RESULTS_A1)/reports/gds_xor.rpt: $(A0_GDS) $(RESULTS_A1)/6_final.gds scripts/g
 	@cp $(RESULTS_A1)/reports/gds_xor.log $@
 
 # Whole sign-off of A1, with the XOR below mcon
-# The variant with change 2 alone has its own design file, whose bench leaves the rounding out.
+# The variant with change 2 alone has its own design file, whose bench leaves the rounding out. make signoff runs
+# the same command once A0 is judged.
 A1_DESIGN = $(if $(filter 1,$(A1_CHANGES)),design_a1.json,design_a1_c2.json)
+A1_SIGNOFF_INPUTS = $(RESULTS_A1)/6_final.odb $(RESULTS_A1)/6_final.gds $(RESULTS_A1)/6_final.v $(RESULTS_A1)/1_synth.v
+A1_SIGNOFF_RUN = signoff run signoff/$(DESIGN)_a1.toml -D results=$(RESULTS) -D a1=$(RESULTS_A1) \
+	-D design=$(A1_DESIGN) --record --out $(RESULTS_A1)/signoff -j $(SIGNOFF_JOBS)
 
 .PHONY: signoff-a1
-signoff-a1: $(RESULTS_A1)/6_final.odb $(RESULTS_A1)/6_final.gds $(RESULTS_A1)/6_final.v $(RESULTS_A1)/1_synth.v $(SOURCES_TOML)
+signoff-a1: $(A1_SIGNOFF_INPUTS) $(SOURCES_TOML)
 	@mkdir -p $(RESULTS_A1)/logs
 	@start=$$(date +%s); \
-		( set -o pipefail; signoff run signoff/$(DESIGN)_a1.toml -D results=$(RESULTS) -D a1=$(RESULTS_A1) \
-			-D design=$(A1_DESIGN) --record --out $(RESULTS_A1)/signoff -j $(SIGNOFF_JOBS) 2>&1 | tee $(RESULTS_A1)/logs/signoff.log ); \
+		( set -o pipefail; $(A1_SIGNOFF_RUN) 2>&1 | tee $(RESULTS_A1)/logs/signoff.log ); \
 		grep -q '^SIGNOFF PASS' $(RESULTS_A1)/logs/signoff.log && result=pass || result=FAIL; \
 		printf 'signoff run of A1 (%s): %s in %d s\n' "$(A1_CHANGES)" $$result $$(( $$(date +%s) - start )) | tee $(RESULTS_A1)/signoff_time.txt
 	$(MAKE) --no-print-directory a1-xor A1_CHANGES="$(A1_CHANGES)" RESULTS_A1=$(RESULTS_A1)

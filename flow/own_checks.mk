@@ -1,20 +1,22 @@
 # Scan shift and reset X checks
 
+# The netlist and the folder of its work files and logs (make signoff sets both for A1)
 OWN_CHECK_NETLIST ?= $(RESULTS)/6_final.v
-OWN_CHECK_LOGS = $(RESULTS)/logs
+OWN_CHECK_WORK ?= $(RESULTS)
+OWN_CHECK_LOGS = $(OWN_CHECK_WORK)/logs
 
 .PHONY: scan-flush reset-x reset-x-rtl
 
 # Shift a pattern through every chain of the final netlist
 scan-flush: $(OWN_CHECK_NETLIST)
 	@mkdir -p $(OWN_CHECK_LOGS)
-	set -o pipefail; python3 scripts/scan_flush.py $< --work $(RESULTS)/scan_flush 2>&1 | \
+	set -o pipefail; python3 scripts/scan_flush.py $< --work $(OWN_CHECK_WORK)/scan_flush 2>&1 | \
 		tee $(OWN_CHECK_LOGS)/scan_flush.log
 
 # Watch the control outputs through both resets, on the final netlist and on the RTL
 reset-x: $(OWN_CHECK_NETLIST)
 	@mkdir -p $(OWN_CHECK_LOGS)
-	set -o pipefail; python3 scripts/reset_xcheck.py $< --work $(RESULTS)/reset_xcheck 2>&1 | \
+	set -o pipefail; python3 scripts/reset_xcheck.py $< --work $(OWN_CHECK_WORK)/reset_xcheck 2>&1 | \
 		tee $(OWN_CHECK_LOGS)/reset_xcheck.log
 
 reset-x-rtl:
