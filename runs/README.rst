@@ -29,3 +29,5 @@ rests on that model with a 10% derate and is an estimate.
    * - ``closure.rst``
      - The matched clock tree, the spare sizing and the repair correlation of the closure pass, and where its
        flow stops
+   * - ``history.rst``
+     - Release 1.0: the sign-off of A0 and A1, the release runs and the clean clones
