@@ -36,6 +36,11 @@ gate sum_relay5 and2_1 {A sum_relay4 B sum_relay4 X sum_relay5} u_regs/status[3]
 gate sum_set or2_1 {A sum_relay5 B sum_hold X sum_set} u_regs/status[3]$_DFF_PN0_
 gate sum_reset and2_1 {A @u_regs/frame_count[27]$_DFFE_PN0P_/RESET_B B sum_set X sum_next} u_regs/status[3]$_DFF_PN0_
 
+# Protect the AND input on the set net
+# On the final A0 of the 1.1 flow the spares of this cluster stand farther apart, and the set net broke the met3
+# side area ratio at the AND input (789 against 400).
+gate sum_set_diode diode_2 {DIODE sum_set} u_regs/status[3]$_DFF_PN0_
+
 # Read the flag as STATUS bit 4
 # The NAND output is the A0 decode of the STATUS address, active low. The OR takes the place of the gate that drives
 # bit 4 of the core read data ahead of the curve read select, so the holding register still loads curve data alone

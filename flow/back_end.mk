@@ -23,8 +23,10 @@ export ROUTE_END_ITERATION = 20
 export ROUTE_HOLD_MARGIN = 0.2
 
 # Repair after routing
-export ECO_SETUP_MARGIN = 0.02
-export ECO_HOLD_MARGIN = 0.03
+# The margins are the hand-off's +0.2 ns of setup at ss and +0.1 ns of hold at ff, with a little over; the rounds'
+# own extraction came within 0.01 ns of sign-off's on the final database.
+export ECO_SETUP_MARGIN = 0.25
+export ECO_HOLD_MARGIN = 0.11
 export CLOCK_TRIM_TARGET = 3.9
 # Setup slack that the repair rounds keep on the paths into the overlay code register (6.5 ns asked, 0.1 margin)
 export QUANTIZER_RESERVE = 6.6

@@ -9,8 +9,11 @@ set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
 
-# Leave the test ports' own paths to sign-off, as in the clock tree stage
-set_false_path -from [get_ports {scan_en test_mode}]
+# Leave test_mode's paths, and scan_en's setup, to sign-off, as in the clock tree stage
+# scan_en's hold is repaired here, because in capture it changes after the clock edge, and the spare flip-flops take
+# it straight from the port net: the first final of this flow kept +0.008 ns at ff into spare_30_flop/SCE.
+set_false_path -from [get_ports test_mode]
+set_false_path -setup -from [get_ports scan_en]
 set_dont_use_cells
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
