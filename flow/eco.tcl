@@ -266,7 +266,41 @@ if {$::env(ECO_STEP) eq "electrical"} {
     puts "Electrical: [llength $left] drivers of violators left after upsizing"
     if {[llength $left]} {
         repair_design -slew_margin 5 -cap_margin 5
-        puts "Electrical: [llength [electrical_violators]] drivers of violators left after buffering"
+        set left [electrical_violators]
+        puts "Electrical: [llength $left] drivers of violators left after repair_design"
+    }
+
+    # Put a buffer beside each driver that is still over its limit, to take all its loads
+    # repair_design judges a net by its placement estimate, and left the enable net of two pooling clock gate
+    # clones at 1.81 ns: 104 fF of routed wire behind a nor3_4, which has no larger size.
+    set buffer_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_8]
+    foreach name $left {
+        set driver [$block findInst $name]
+        set output ""
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                set output $iterm
+            }
+        }
+        set net [$output getNet]
+        if {[llength [$net getBTerms]] > 0} {
+            puts "Electrical: $name drives a port and is left to sign-off"
+            continue
+        }
+        set index [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] electrical_buffer_*]]
+        set buffer [odb::dbInst_create $block $buffer_master electrical_buffer_$index]
+        set loads [odb::dbNet_create $block electrical_buffer_net_$index]
+        foreach iterm [$net getITerms] {
+            if {$iterm ne $output} {
+                $iterm disconnect
+                $iterm connect $loads
+            }
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $loads
+        $buffer setLocation {*}[$driver getLocation]
+        $buffer setPlacementStatus PLACED
+        puts "Electrical: electrical_buffer_$index takes the loads of $name"
     }
     report_worst_slack -max
     report_worst_slack -min
