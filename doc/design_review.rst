@@ -5,8 +5,10 @@ Design review
 The plan was reviewed before design work by working concrete cases through it, and it was reviewed again when the
 crossing, boundary and commit rules changed. Rows F1 to F5 are faults that the first full pass through layout
 found. Rows C1 to C7 come from a review of the matched clock tree that replaced the spine, made from the
-requirements, the specification and the Liberty alone, before the tree was routed. Each row gives a case that failed, its severity, the fix or the
-reason for none, and the test or run that covers it. Bench runs are selected with ``+test=NAME``.
+requirements, the specification and the Liberty alone, before the tree was routed. Rows H1 to H9 come from a
+reading of release 1.0's constraints, floorplan scripts, records and documents as chip integration reads them
+before it accepts a block. Each row gives a case that failed, its severity, the fix or the reason for none, and
+the test or run that covers it. Bench runs are selected with ``+test=NAME``.
 
 .. list-table::
    :header-rows: 1
@@ -217,3 +219,72 @@ reason for none, and the test or run that covers it. Bench runs are selected wit
        and wider ``ctrl_clk`` leaves are split with copies of their buffer from the same feed (specification,
        section Clocking). With placement parasitics at ss, clock pins over 230 ps fell from 184 to 0
      - Sign-off ``clocks`` check (clock pin slew at tt) on the final database of this flow (README)
+   * - H1
+     - The flow deleted the SRAM Liberty's 0.04 ns limit on addr0, addr1 and wmask0, so both modes held every SRAM
+       input to the block's 1.5 ns. On release 1.0's final, 387 of the 564 SRAM inputs were over 0.3 ns at ss and
+       281 over 0.5 ns, worst 1.491 ns at ``u_hist_s3`` din0[13] and 1.254 ns at an address pin, up to 37 times the
+       tables' last point, so setup and hold there were extrapolations
+     - serious
+     - Every data, address, mask, select and enable input of the ten macros is held to 0.5 ns, the library's
+       default_max_transition, in the Liberty copy that the flow and sign-off read (OpenSTA's set_max_transition
+       takes no pins). The drivers stand at the macro pins (``place_macro_drivers``), and the electrical step
+       buffers what upsizing leaves
+     - Sign-off ``electrical`` on the 1.1 finals; SRAM slew table of ``runs/paths_a0.rpt`` and
+       ``runs/paths_a1.rpt`` against ``runs/paths_a0_before.rpt``
+   * - H2
+     - The specification put the 96 north pins at a 2.5 um pitch, and the pin placer stood them one met2 track
+       (0.46 um) apart; the other groups stood one track apart too (0.46 um south, 0.68 um west and east)
+     - moderate
+     - The north pins stand at exactly 2.76 um (six met2 tracks, the nearest track pitch not below 2.5 um) in name
+       order, and every other group at least six tracks apart within its span. The specification's Pins section
+       gives each group's edge, span and pitch
+     - ``scripts/check_floorplan.tcl`` (CI and ``make signoff``), seen to fail on release 1.0's floorplan
+   * - H3
+     - ``make signoff`` rebuilt and judged A0 alone; A1 needed ``make signoff-a1``, though the deliverable asks one
+       command to rebuild every level to GDS, ECOs included
+     - moderate
+     - ``make signoff`` judges A0, then builds the A1 ECO and judges it (sign-off run, XOR below mcon, clock, scan
+       and reset checks), writes both verdicts and fails unless both pass
+     - ``make signoff`` from a clean clone
+   * - H4
+     - ``runs/`` held no path report, so the worst paths behind the slack figures could not be read
+     - minor
+     - ``make paths`` writes the worst setup and hold path of each mode, the worst path into an SRAM address pin
+       and the worst path of each port interface, with the tool's own lines
+     - ``runs/paths_a0.rpt``, ``runs/paths_a1.rpt``
+   * - H5
+     - Sign-off's limit of twelve bench runs left ``params`` and ``reset_both`` out of A1's list, so A1 was not
+       tested with both resets together, and the A1 branch of ``commit_write & commit_outstanding`` stayed
+       unreached. Mutant 17 survived in both revisions
+     - moderate
+     - One run plays several tests from a plusarg list, so each revision runs every test of the bench
+     - Sign-off ``bench``, ``mutants`` and ``coverage`` of both revisions (``runs/bench.rst``)
+   * - H6
+     - Capture (``scan_en`` low, ``test_mode`` high) was no mode. ``func`` and ``shift`` both hold ``scan_en``
+       constant, so its change before and after the capture pulse reached the 12,422 scan enable pins untimed
+     - moderate
+     - A ``capture`` mode at 40 ns times ``scan_en`` against each domain's clock, setup and hold. The
+       specification's Test section shows class by class that ``func`` and ``shift`` time every other capture path
+     - Sign-off ``slack`` in ``capture``; ``signoff run --early`` with the three modes
+   * - H7
+     - The ports are timed with a ``buf_4`` driver and a 10 fF load, and nothing told the chip what that asks of
+       it
+     - minor
+     - The integration notes give the buffer distance at each output, the longest wire at each input and the input
+       slew
+     - Integration notes, section Port drive and load
+   * - H8
+     - The README had grown to 17 KB with six paragraphs of run history
+     - minor
+     - The README keeps the opening, the picture, one targets table with A0 and A1, a short status, the usage and
+       one line per open item; the history moved to ``runs/history.rst``
+     - README
+   * - H9
+     - Timing-driven placement pulled port buffers away from their pins: the register port's input buffers stood
+       about 1.4 mm inside, so the chip's driver saw some 245 fF of the block's wire. On release 1.0's placement
+       128 ports had a cell more than 50 um from their pin
+     - moderate
+     - Each port buffer is brought back to its pin after timing-driven placement. On the 1.1 placement four ports
+       keep a cell more than 50 um away: the two clocks before their trees, ``scan_en`` (eight buffers) and
+       ``test_mode`` (134 um)
+     - Integration notes, section Port drive and load; ``runs/handoff.rst``

@@ -11,12 +11,14 @@ supply straps. What the block does at its ports and registers is specified in th
 Pins
 ====
 
-Every signal pin sits on the die edge, on met2 along the south and north edges and on met3 along the west and east
-edges. The pins are placed at the floorplan and again after global placement, next to the logic that they serve,
-and they do not move after that. The table is therefore taken from the database after global placement. A
-position is the centre of the pin shape, counted from the die origin at the southwest corner, as x along the south
-and north edges and as y along the west and east edges. For a bus, the range spans all its bits, and the bits of
-neighbouring buses interleave. The position of every single bit is in the LEF abstract.
+Every signal pin sits on the die edge and on a routing track, on met2 along the south and north edges and on met3
+along the west and east edges. The 96 north pins stand at exactly 2.76 um (six met2 tracks) in name order from x =
+23.23 to 285.43 um, 20 um west of the north macro row. The other groups are placed again after global placement,
+next to the logic that they serve, at least six tracks apart (2.76 um on met2, 4.08 um on met3), and they do not
+move after that. The table is therefore taken from the database after global placement. A position is the centre
+of the pin shape, counted from the die origin at the southwest corner, as x along the south and north edges and as
+y along the west and east edges. For a bus, the range spans all its bits, and the bits of neighbouring buses
+interleave. The position of every single bit is in the LEF abstract.
 
 .. list-table:: Pin shapes
    :header-rows: 1
@@ -25,8 +27,11 @@ neighbouring buses interleave. The position of every single bit is in the LEF ab
      - Edges
      - Shape (um)
    * - met2
-     - south, north
+     - south
      - 0.14 wide, 0.485 deep (``core_clk`` 0.28 by 2.0)
+   * - met2
+     - north
+     - 0.28 wide, 2.0 deep
    * - met3
      - west, east
      - 0.8 deep, 0.3 wide
@@ -50,206 +55,206 @@ neighbouring buses interleave. The position of every single bit is in the LEF ab
      - input
      - south
      - met2
-     - x = 381.11 to 1,230.73
+     - x = 379.73 to 1,232.57
      - core_clk
    * - ``s_tst_tdata[29:0]``
      - input
      - south
      - met2
-     - x = 508.53 to 1,624.49
+     - x = 509.45 to 1,616.21
      - core_clk
    * - ``core_rst_n``
      - input
      - south
      - met2
-     - x = 1,500.75
+     - x = 1,503.05
      - asynchronous
    * - ``s_ref_tlast``
      - input
      - south
      - met2
-     - x = 1,618.97
+     - x = 1,583.09
      - core_clk
    * - ``s_tst_tvalid``
      - input
      - south
      - met2
-     - x = 1,619.43
+     - x = 1,585.85
      - core_clk
    * - ``s_tst_tuser``
      - input
      - south
      - met2
-     - x = 1,619.89
+     - x = 1,588.61
      - core_clk
    * - ``s_tst_tready``
      - output
      - south
      - met2
-     - x = 1,620.35
+     - x = 1,591.37
      - core_clk
    * - ``s_tst_tlast``
      - input
      - south
      - met2
-     - x = 1,620.81
+     - x = 1,594.13
      - core_clk
    * - ``s_ref_tvalid``
      - input
      - south
      - met2
-     - x = 1,624.95
+     - x = 1,618.97
      - core_clk
    * - ``s_ref_tuser``
      - input
      - south
      - met2
-     - x = 1,625.41
+     - x = 1,621.73
      - core_clk
    * - ``s_ref_tready``
      - output
      - south
      - met2
-     - x = 1,625.87
+     - x = 1,624.49
      - core_clk
    * - ``m_ovl_tdata[7:0]``
      - output
      - west
      - met3
-     - y = 1,116.22 to 1,133.22
-     - core_clk
-   * - ``m_ovl_tlast``
-     - output
-     - west
-     - met3
-     - y = 1,133.90
+     - y = 1,107.38 to 1,148.18
      - core_clk
    * - ``m_ovl_tvalid``
      - output
      - west
      - met3
-     - y = 1,134.58
+     - y = 1,135.94
      - core_clk
    * - ``m_ovl_tuser``
      - output
      - west
      - met3
-     - y = 1,138.66
+     - y = 1,140.02
+     - core_clk
+   * - ``m_ovl_tlast``
+     - output
+     - west
+     - met3
+     - y = 1,144.10
      - core_clk
    * - ``m_tile_tlast``
      - output
      - east
      - met3
-     - y = 1,341.30
+     - y = 1,344.02
      - core_clk
    * - ``m_tile_tdata[31:0]``
      - output
      - east
      - met3
-     - y = 1,341.98 to 1,624.18
+     - y = 1,348.10 to 1,625.54
      - core_clk
    * - ``m_tile_tvalid``
      - output
      - east
      - met3
-     - y = 1,347.42
+     - y = 1,380.74
      - core_clk
    * - ``m_tile_tready``
      - input
      - east
      - met3
-     - y = 1,351.50
+     - y = 1,405.22
      - core_clk
-   * - ``scan_in[7]``
-     - input
-     - north
-     - met2
-     - x = 241.73
-     - ctrl_clk (shift)
-   * - ``scan_in[6:0]``
-     - input
-     - north
-     - met2
-     - x = 242.19 to 244.95
-     - core_clk (shift)
    * - ``ctrl_clk``
      - input
      - north
      - met2
-     - x = 245.41
+     - x = 23.23
      - clock
-   * - ``reg_wdata[31:0]``
+   * - ``ctrl_rst_n``
      - input
      - north
      - met2
-     - x = 245.87 to 285.43
-     - ctrl_clk
-   * - ``reg_rdata[31:0]``
-     - output
-     - north
-     - met2
-     - x = 246.33 to 284.97
-     - ctrl_clk
-   * - ``reg_addr[7:0]``
-     - input
-     - north
-     - met2
-     - x = 248.17 to 281.29
-     - ctrl_clk
-   * - ``scan_en``
-     - input
-     - north
-     - met2
-     - x = 248.63
-     - both (static in func)
+     - x = 25.99
+     - asynchronous
    * - ``irq``
      - output
      - north
      - met2
-     - x = 253.23
-     - ctrl_clk
-   * - ``scan_out[7]``
-     - output
-     - north
-     - met2
-     - x = 253.69
-     - ctrl_clk (shift)
-   * - ``scan_out[6:0]``
-     - output
-     - north
-     - met2
-     - x = 254.15 to 283.59
-     - core_clk (shift)
-   * - ``reg_we``
-     - input
-     - north
-     - met2
-     - x = 254.61
-     - ctrl_clk
-   * - ``reg_req``
-     - input
-     - north
-     - met2
-     - x = 258.75
+     - x = 28.75
      - ctrl_clk
    * - ``reg_ack``
      - output
      - north
      - met2
-     - x = 260.59
+     - x = 31.51
      - ctrl_clk
+   * - ``reg_addr[7:0]``
+     - input
+     - north
+     - met2
+     - x = 34.27 to 53.59
+     - ctrl_clk
+   * - ``reg_rdata[31:0]``
+     - output
+     - north
+     - met2
+     - x = 56.35 to 141.91
+     - ctrl_clk
+   * - ``reg_req``
+     - input
+     - north
+     - met2
+     - x = 144.67
+     - ctrl_clk
+   * - ``reg_wdata[31:0]``
+     - input
+     - north
+     - met2
+     - x = 147.43 to 232.99
+     - ctrl_clk
+   * - ``reg_we``
+     - input
+     - north
+     - met2
+     - x = 235.75
+     - ctrl_clk
+   * - ``scan_en``
+     - input
+     - north
+     - met2
+     - x = 238.51
+     - both (static in func)
+   * - ``scan_in[6:0]``
+     - input
+     - north
+     - met2
+     - x = 241.27 to 257.83
+     - core_clk (shift)
+   * - ``scan_in[7]``
+     - input
+     - north
+     - met2
+     - x = 260.59
+     - ctrl_clk (shift)
+   * - ``scan_out[6:0]``
+     - output
+     - north
+     - met2
+     - x = 263.35 to 279.91
+     - core_clk (shift)
+   * - ``scan_out[7]``
+     - output
+     - north
+     - met2
+     - x = 282.67
+     - ctrl_clk (shift)
    * - ``test_mode``
      - input
      - north
      - met2
-     - x = 265.65
+     - x = 285.43
      - both (static in func)
-   * - ``ctrl_rst_n``
-     - input
-     - north
-     - met2
-     - x = 273.47
-     - asynchronous
 
 Clocks and resets
 =================
@@ -398,46 +403,47 @@ Liberty (100 C, 1.60 V) with a sharp input edge, as the constraints apply it, co
      - table below
      - A ``buf_4`` into the pin's capacitance plus the 10 fF of wire, rising edge (the slower one)
 
-.. list-table:: Input pins (clock tree database of the release 1.1 build, placement parasitics)
+.. list-table:: Input pins (final database of the flow of 7f5e590, own extraction at ss with the sign-off rules)
    :header-rows: 1
 
    * - Pins
      - Capacitance (fF)
      - Slew at ss (ns)
    * - ``s_ref_*``, ``s_tst_*``
-     - 21.6
-     - 0.16
+     - 4.8
+     - 0.09
    * - ``m_tile_tready``
-     - 8.4
-     - 0.11
+     - 4.6
+     - 0.09
    * - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``
-     - 246.6
-     - 1.10
+     - 5.6
+     - 0.09
    * - ``core_rst_n``
-     - 5.7
-     - 0.10
+     - 4.3
+     - 0.09
    * - ``ctrl_rst_n``
-     - 230.6
-     - 1.04
+     - 5.2
+     - 0.09
    * - ``scan_in``
-     - 9.7
-     - 0.11
+     - 8.1
+     - 0.10
    * - ``scan_en``
-     - 117.6
-     - 0.56
+     - 74.9
+     - 0.38
    * - ``test_mode``
-     - 26.8
-     - 0.18
-   * - ``core_clk``
-     - 40.8
-     - 0.24
-   * - ``ctrl_clk``
-     - 15.8
+     - 18.9
      - 0.14
+   * - ``core_clk``
+     - 44.2
+     - 0.25
+   * - ``ctrl_clk``
+     - 233.8
+     - 1.05
 
-The capacitance is the largest of the group, wire included. The register port inputs and ``ctrl_rst_n`` carry
-about 1.4 mm of the block's own wire, because their buffers stand beside the register block, and ``scan_en``
-drives the top of its buffer tree. The Liberty views give every pin's figure for the final layout, and a slew for
+The capacitance is the largest of the group, pin and wire of the block's own, and the slew is taken at the pins that the port drives, with the
+10 fF of your wire added. Every data input has its buffer at the pin. ``scan_en`` also drives a buffer of its tree
+and two hold buffers in front of spare flip-flops, and ``ctrl_clk`` drives the roots of its tree about 300 um and 1 mm from the pin,
+which the release's open items list. The Liberty views give every pin's figure for the final layout, and a slew for
 it follows from the same ``buf_4`` arc.
 
 Power

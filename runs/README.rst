@@ -31,3 +31,8 @@ rests on that model with a 10% derate and is an estimate.
        flow stops
    * - ``history.rst``
      - Release 1.0: the sign-off of A0 and A1, the release runs and the clean clones
+   * - ``handoff.rst``
+     - Release 1.1: SRAM input slew, pin pitch, port buffers, the capture mode and the repair margins, with the
+       final database of the 1.1 flow and its open misses
+   * - ``paths_a0.rpt``, ``paths_a1.rpt``, ``paths_a0_before.rpt``
+     - Worst path excerpts and the SRAM input slew table of the 1.1 finals and of release 1.0's (``make paths``)

@@ -42,7 +42,7 @@ a1 eco patches 5c07d0d,ad341de,A1 ECO on final of ad341de,,,,,0,,0 markers 0 ant
 a1 eco pin guides,46fabb3,A1 ECO on final of ad341de,,,,,0,,167 pin guides added; 0 markers 0 antenna; scratch extraction 0 open nets but sign-off still finds net9687 open
 a1 whole sign-off,46fabb3,A1 on final of ad341de (make signoff-a1),,,,,,,"SIGNOFF FAIL 3936 s: lvs routing parasitics on net9687 open (4 pieces, commit_request_seen RESET_B); clocks 247 pins; electrical 12 slew 2 cap; equiv frozen drc antenna slack XOR pass"
 a1 c2 checks,46fabb3,change 2 alone on final of ad341de (signoff --only),,,,,,,"equiv 6/6 frozen 9/9 antenna pass; lvs fails on net9687 open; XOR below mcon PASS"
-a1 eco reset from net9688,46fabb3 (uncommitted patch trial),A1 ECO on final of ad341de,,,,,0,,reset gate fed from the 12-pin reset branch net9688: 0 markers; sign-off --only: LVS and routing pass (no open), antenna fails on net9688 (met2 508 at spare_406_and2/A); patch not committed
+a1 eco reset from net9688,46fabb3 (uncommitted patch trial),A1 ECO on final of ad341de,,,,,0,,"reset gate fed from the 12-pin reset branch net9688: 0 markers; sign-off --only: LVS and routing pass (no open), antenna fails on net9688 (met2 508 at spare_406_and2/A); patch not committed"
 correlation,ad341de,final (make correlation after make signoff),0.319,,0.093,,,,"first compare FAIL on func ss hold (flow 0.414 is a removal check, sign-off hold 0.606); after scripts/correlation.py took the worst of hold/removal/output-hold (46fabb3) 12 of 12 within 1 ps"
 r7 quantizer slack,ad341de,final A0 and A1 (own session with sign-off ss SPEF),6.43,,,,,,"A0 +6.43 ns into u_diff/code[4] (asked 6.5); A1 +2.58 ns on layout of 5c07d0d and +2.54 ns on layout of 46fabb3"
 tree span trial,a5112c6 (scratch),clock tree stage on the placement of ad341de (scratch),,,,,,,"clock pins over 230 ps at ss with placement parasitics 184 (worst 316 ps) before, 0 (worst 188 ps) with the span bounds and the ctrl_clk split"
@@ -67,3 +67,11 @@ release attempts,df6bb48 to 8f8a625,signoff run --release (stopped or killed),,,
 a1 change 2 alone,19c0b52,signoff run signoff/pde_a1.toml on the layout of make eco-a1-c2 (22:21:47 to 23:34:38),0.224,,0.105,,0,790574,"SIGNOFF PASS (31 passed, 3 N/A); 4,371 s at 6 jobs, no --record; frozen 9/9 with 40 nets rerouted; equiv 6/6; mutants 28/30, 19/20 (17, 22, 104 survive with the older A1 list); coverage 99.4/98.2%"
 a1 change 2 alone new list,8979da8,signoff run signoff/pde_a1.toml on the layout of make eco-a1-c2 with the full A1 bench list (23:57:58 to 01:18:00),0.224,,0.105,,0,790574,"SIGNOFF PASS (31 passed, 3 N/A); 4,802 s at 6 jobs, no --record; mutants 29/30, 20/20 (only 17 survives); coverage 99.7/97.8%"
 clean clone a1,19c0b52,make signoff-a1 from a clean clone in one call (22:20:48 to 01:33:28),0.225,,0.105,,0,790574,"11,560 s in all (A0 flow 6,393 s, ECO 242 s, signoff run 4,647 s, XOR 185 s); SIGNOFF PASS (29 passed; lock and record N/A); XOR below mcon empty; A0 and A1 final odb/def/v byte-identical to the working build; runs/signoff.csv rewritten unchanged"
+release 1.0 rebuilt,db5eabf,final of a clean clone (8 threads; make paths on it at fbe6038),0.225,,0.105,,,,"own extraction: 387 of 564 SRAM inputs over 0.3 ns and 281 over 0.5 ns at ss, worst 1.491 ns (din0) and 1.254 ns (addr0); capture mode first -9.812 ns setup, then +4.785 setup and +0.064 hold; floorplan check fails the pin pitches"
+1.1 placement,34855a7,detailed placement (placement parasitics),0.08,0.00,0.07,,,,"drivers moved to the SRAM pins, gates too: 9 SRAM inputs over 0.5 ns (nand2_1 at 0.549 ns); stopped and changed to flip-flops only"
+1.1 early,707defa,signoff run --early on 3_3_scan,,,,,,,"SIGNOFF PARTIAL with lock placement exceptions constrained sdc passed, func shift and capture"
+1.1 first final,ffb60df,final (own extraction; make paths),0.097,,0.008,0,0,,"setup on a pooling clock gate enable; hold 0.008 in capture (scan_en into spare_30_flop/SCE), 0.106 in func and shift; SRAM inputs 83 over 0.3 ns, 0 over 0.5 ns (worst 0.489); electrical step left u_pool/_20941_ at 1.81 ns; A1 ECO 1 antenna violation (sum_set met3 789)"
+1.1 second run,d7cf556,repair rounds with +0.25/+0.11 margins (stopped),,,,,,,"electrical stage stopped when flow/eco.tcl was edited while it ran (invalid command name n0 at line 482)"
+1.1 final,7f5e590,final (own extraction; make paths and clock-check),0.262,,0.111,0,0,,"hold 0.111 in func shift and capture; clock 3.807/0.557 ns; SRAM inputs 83 over 0.3 ns, 0 over 0.5 ns (worst 0.455); one slew violator left (wire17467 1.51 to 1.55 ns); ctrl_clk port 233.8 fF; no signoff run yet"
+1.1 a1 eco,7f5e590,A1 ECO on the final of 7f5e590 (make eco-a1),,,,,0,,"26 and 22 spare cells; 0 router markers; 0 antenna violations (flow check)"
+1.1 a1 xor and paths,7f5e590,A1 layout of make eco-a1 (make a1-xor and make paths-a1),0.262,,0.111,,,,"XOR below mcon PASS (187 s); SRAM inputs 0 over 0.5 ns; spare check on the A0 final: 4.18% but wire12562 106.2 um from a spare"

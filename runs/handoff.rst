@@ -1,0 +1,204 @@
+Release 1.1: hand-off corrections
+=================================
+
+Release 1.1 corrects what a reading of release 1.0 for chip integration found: SRAM inputs far beyond their
+Liberty's slew range, north pins one track apart, no capture mode, port buffers away from their pins, and the
+margins of the repair after routing. The RTL is that of 41be5a7. A0 was rebuilt from synthesis on a fresh build
+folder (8 threads), and A1 derived again from the new A0 final. Design review rows H1 to H9 list the findings.
+
+This record covers the flow runs of this pass. The whole sign-off runs of the new layouts and the release runs are
+not part of it yet: no ``signoff run`` has judged a 1.1 final database whole.
+
+SRAM input slew
+---------------
+
+The kit's SRAM Liberty characterizes input slew up to 0.04 ns, gives addr0, addr1 and wmask0 a max_transition of
+0.04 ns, and leaves every other input at its default_max_transition of 0.5 ns. Release 1.0's flow deleted the
+0.04 ns line from its run-time copy, and both modes then held every SRAM input to the block's 1.5 ns. The copy now
+gives every data, address, mask, select and enable input 0.5 ns, and sign-off reads the same copy
+(``signoff/pde.toml``, ``[[macro]] lib``). The constraints can't carry the limit, because OpenSTA's
+set_max_transition takes only the design, ports and clocks::
+
+    Error 100: t.tcl line 1, unsupported object type Pin.
+
+The drivers of these pins are placed at the macro pins after timing-driven global placement
+(``place_macro_drivers`` in ``flow/macro_edge.tcl``), and the electrical step after the repair rounds now buffers
+what upsizing leaves. The first form moved every single-macro driver to its pins, gates included. At the placed
+database that left 9 address pins of ``u_curve_g`` and ``u_curve_b`` over 0.5 ns: the ``nand2_1`` of the address
+multiplexer stood 33 um from its pin but took the long wire onto its input, and passed its 1.3 ns input edge on::
+
+    0.081    1.314    1.493    4.214 v u_tf/_2386_/Y (sky130_fd_sc_hd__nand2_1)
+    0.012    0.406    0.678    4.911 ^ u_tf/_2388_/Y (sky130_fd_sc_hd__nand2_1)
+             0.541    0.000    4.911 ^ u_tf/u_curve_b/u_macro/addr0[6] (sky130_sram_1kbyte_1rw1r_32x256_8)
+
+Now only flip-flops move, and every other net gets a ``buf_2`` for each macro at its pins. The global placement
+log of the final flow::
+
+    Macro drivers: 109 flip-flops moved to their macro pins, 343 buffers added
+
+SRAM inputs at ss (larger of rise and fall, ``make paths``, own extraction with the sign-off rules; the 1.0 figure
+of 1.254 ns at an address pin is sign-off's own, and this extraction gives the same):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - Over 0.3 ns
+     - Over 0.5 ns
+     - Worst
+   * - Release 1.0 final (flow of c90fa01, rebuilt at db5eabf; ``runs/paths_a0_before.rpt``)
+     - 387 of 564
+     - 281
+     - 1.491 ns, ``u_hist_s3`` din0[13] (address pins 1.254 ns)
+   * - 1.1 placement, first form (placement parasitics)
+     - 123
+     - 9
+     - 0.549 ns, ``u_curve_g`` addr0[3]
+   * - 1.1 placement, final form (placement parasitics)
+     - 124
+     - 0
+     - 0.448 ns, ``u_hist_s2_a`` addr0[6]
+   * - 1.1 first final (repair margins of 1.0)
+     - 83
+     - 0
+     - 0.489 ns, ``u_hist_s2_b`` addr0[3]
+   * - 1.1 final, flow of 7f5e590 (``runs/paths_a0.rpt``)
+     - 83
+     - 0
+     - 0.455 ns, ``u_acc_c`` addr0[4]
+
+Pins
+----
+
+The specification's 2.5 um north pitch is not a multiple of the 0.46 um met2 track pitch, so the specification now
+gives six tracks, 2.76 um, and the north pins stand at exactly that pitch in name order, ending 20 um west of the
+north row. Every other group keeps at least six tracks. ``scripts/check_floorplan.tcl`` now holds each group to
+its edge, span and pitch. On release 1.0's floorplan (a clean clone of db5eabf) it fails::
+
+    FAIL south group: 69 pins (69 wanted), pitch 0.46 to 0.46 um (at least 2.76 um)
+    FAIL west group: 11 pins (11 wanted), pitch 0.68 to 0.68 um (at least 4.08 um)
+    FAIL east group: 35 pins (35 wanted), pitch 0.68 to 0.68 um (at least 4.08 um)
+         north pins not in name order
+    FAIL north group: 96 pins (96 wanted), pitch 0.46 to 0.46 um (exactly 2.76 um)
+
+and on this flow's floorplan it passes::
+
+    ok   south group: 69 pins (69 wanted), pitch 2.76 to 2.76 um (at least 2.76 um)
+    ok   west group: 11 pins (11 wanted), pitch 4.08 to 4.08 um (at least 4.08 um)
+    ok   east group: 35 pins (35 wanted), pitch 4.08 to 4.08 um (at least 4.08 um)
+    ok   north group: 96 pins (96 wanted), pitch 2.76 to 2.76 um (exactly 2.76 um)
+
+Port buffers
+------------
+
+Timing-driven placement had pulled port buffers away from their pins: on release 1.0's placement 128 ports had a
+cell more than 50 um from the pin, the register port's input buffers about 1.4 mm. Each port buffer is now brought
+back to its pin after timing-driven placement. On this flow's placement four ports keep a cell more than 50 um
+away: ``core_clk`` and ``ctrl_clk`` before their trees, ``scan_en`` (eight loads) and ``test_mode`` (134 um).
+
+Capture mode
+------------
+
+``constraints/capture.sdc`` times scan capture: ``test_mode`` high, ``scan_en`` free, both clocks at 40 ns. Its
+first form gave ``scan_en`` a budget against both clocks, and on release 1.0's layout the budget against
+``core_clk`` into a ``ctrl_clk`` register fell under the crossing bound of 11.2 ns: setup -9.812 ns at
+``u_regs/frame_height[0]/SCE``. With that pairing cut, the same layout gives +4.785 ns setup and +0.064 ns hold
+(``scan_en`` straight into ``spare_30_flop/SCE``). ``signoff run --early`` on this flow's scanned placement, with
+the three modes::
+
+    PASS  exceptions   3 of 3 items passed, 140 s
+    PASS  constrained  26 of 26 items passed, 140 s
+    PASS  sdc          33 of 33 items passed, 141 s
+
+Repair margins
+--------------
+
+The first final of this flow, with release 1.0's repair margins (+0.02 ns setup, +0.03 ns hold), gave in its own
+extraction +0.097 ns setup at ss, on the enable of a pooling clock gate, and +0.008 ns hold at ff in ``capture``,
+where the repair after routing had left ``scan_en``'s paths to sign-off. The repair rounds now keep +0.25 ns setup
+and +0.11 ns hold, and repair ``scan_en``'s hold. The electrical step of that final left one driver over its limit,
+``u_pool/_20941_`` (``nor3_4``, no larger size) at 1.81 ns on 104 fF of routed wire, which repair_design, judging
+the net by its placement estimate, did not see; the step now puts a ``buf_8`` beside such a driver.
+
+An edit of ``flow/eco.tcl`` during the electrical stage of the second run stopped that stage (``invalid command
+name "n0"`` at line 482): the running session reads its script as it goes. The third run started again from the
+first repair round.
+
+A1 ECO
+------
+
+``make eco-a1`` on the first final of this flow broke the met3 side area ratio of ``sum_set`` at the AND input
+(789 against 400). The patch of change 2 now puts a spare diode on that net; on the same final the ECO then used 26
+spare cells for change 1 and 22 for change 2, with 0 antenna violations.
+
+Final database of the flow of 7f5e590
+-------------------------------------
+
+``make finish`` on a fresh build folder, 8 threads: synthesis 62 s, global placement 1,290 s, routing 2,087 s; the
+third run's repair rounds took about 30 and 17 minutes. Figures from the project's own checks on the final
+database (own extraction with the sign-off rules, ``make paths`` and ``make clock-check``), not from sign-off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 final
+     - 1.1 first final
+     - 1.1 final (7f5e590)
+   * - Worst setup at ss (``func``)
+     - +0.225 ns
+     - +0.097 ns
+     - +0.262 ns
+   * - Worst hold at ff (every mode)
+     - +0.105 ns (``capture`` +0.064 ns)
+     - +0.106 ns (``capture`` +0.008 ns)
+     - +0.111 ns
+   * - Core clock insertion and skew at ss
+     - 3.822 ns, 0.557 ns
+     - not measured
+     - 3.807 ns, 0.557 ns
+   * - SRAM inputs over 0.5 ns at ss
+     - 281
+     - 0
+     - 0
+   * - Slew or capacitance over the limit at ss (own extraction)
+     - 0
+     - 1 driver (1.81 ns)
+     - 1 driver, see below
+   * - Floorplan check (``CHECK_STAGE=3_3_scan``)
+     - fails the pin pitches
+     - passes
+     - passes, 50 of 50 lines
+   * - Spare cells (``scripts/check_spares.tcl`` on the final)
+     - 4.09%, every logic cell within 100 um
+     - not measured
+     - 4.18%, but ``wire12562`` 106.2 um from a spare cell
+
+One slew violation is left in the final database: ``wire17467``, a repair buffer that the electrical step upsized
+from ``clkbuf_1`` to ``clkbuf_2``, drives ``u_csf/quarter_sample_t[5]`` and 13 antenna diodes at 1.51 to 1.55 ns
+against 1.5 ns::
+
+    u_csf/quarter_sample_t[5]$_DFF_P_/D     1.50    1.55   -0.05 (VIOLATED)
+    wire17467/X                             1.50    1.51   -0.01 (VIOLATED)
+
+The electrical step judged the upsized driver on the wires before the step rerouted its net, and the rerouted net
+came back slower. Sign-off would fail its ``electrical`` check on it. The fix, not yet run, is a margin in the
+electrical step's own judgement, as repair_design has.
+
+Two ports still load the chip more than a buffer input (integration notes, section Port drive and load):
+``ctrl_clk`` drives the two roots of its tree, about 300 um and 1 mm from its pin, 233.8 fF and 1.05 ns at ss with
+a ``buf_4``; and ``scan_en`` drives its port buffer, a buffer of its tree and two hold buffers in front of spare
+flip-flops, 74.9 fF, because the spare stage connects the spare flip-flops' scan enables to the port net itself.
+The clock tree stage builds ``ctrl_clk``'s tree from the port. Neither is fixed yet.
+
+The spare check fails on the final: one repair buffer, ``wire12562``, stands 106.2 um from the nearest spare
+cell, against the 100 um reach. Its placement is not yet looked into.
+
+A1 on this final
+----------------
+
+``make eco-a1`` of 7f5e590: 26 spare cells for change 1 and 22 for change 2, 0 router markers and 0 antenna
+violations in the flow's check (258 s). ``make a1-xor``: PASS, every layer below mcon matches (187 s). ``make
+paths-a1`` gives the A0 figures: +0.262 ns setup, +0.111 ns hold in every mode, no SRAM input over 0.5 ns.
+
+The picture of the 1.1 final is ``final_1.1.png``; the README keeps release 1.0's, which is signed off.
