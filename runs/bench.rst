@@ -114,7 +114,8 @@ any other (size_invalid), and the core reset value 1080 is one of them. For ever
 8)`` is even, so ``last_line`` is odd and never equals an even row. ``single_line`` is therefore 0 at S2 in every
 cycle and the mux always passes ``tile_column``. The same holds at S1, where ``H / 2`` is a multiple of 4. Only S3
 reaches the spare entry: ``H / 8`` can be odd, and a height of 72 gives nine S3 rows whose last row (8) starts a
-tile row of its own, which ``+test=edges`` plays.
+tile row of its own, which ``+test=edges`` plays. Section Test lists and the whole bench on A1 proves that the
+parameter bus never carries another height.
 
 Branches left uncovered
 -----------------------
@@ -153,5 +154,194 @@ the places of ``params`` and ``reset_both``, which passed on A1 in that run. On 
 ``commit``, ``curve``, ``edges``, ``abandon`` and ``stops`` each printed BENCH PASS. With the new list, the A1 release run of 8f8a625 caught 29 of 30 and 20 of 20
 (mutants 22 and 104 caught, 17 survives as in A0) and covered 99.7% of lines and 97.8% of branches; the branch
 ``commit_write & commit_outstanding`` of the register block (line 280), which ``params`` reaches with its second
-commit, is now missed (``runs/closure.rst``, section A1 sign-off, clean clones and release runs). The list of the variant with change 2
-alone is unchanged.
+commit, is now missed (``runs/closure.rst``, section A1 sign-off, clean clones and release runs). The variant with
+change 2 alone took the same list at 8979da8. Section Test lists and the whole bench on A1 replaces both lists.
+
+Test lists and the whole bench on A1
+------------------------------------
+
+Sign-off allows at most 12 bench runs for a design file. A0 has twelve tests and A1 seventeen, so the A1 lists left
+out ``params`` and ``reset_both`` (section Revision A1 bench list). Neither A1 bench tested both resets together, and
+on A1 nothing reached the register block's branch ``commit_write & commit_outstanding`` (line 280), which ``params``
+takes with its refused second commit.
+
+A run now plays several tests in order with ``+tests=NAME,NAME``, and ``+test=NAME`` plays one test as before.
+Before each test the bench stops both clocks, returns its ports and its run state to their values at time 0, takes
+the test's seed from its name (or from ``+seed=N``) and starts the clocks again. A test in a list therefore sees the
+ctrl_clk phase and the timing, counted from its start, that it sees alone, and it begins as every test does, with
+its own reset of both domains. What no reset clears in the design (held sets, SRAM words, data registers) stays as
+the test before left it. Each test prints its own verdict, and a list ends with a summary::
+
+    list: 2 of 2 tests played, 2 passed
+    BENCH PASS
+
+A test that misses a check is named on a line ``list: missed``, the tests after it are still played, and the run
+ends in BENCH FAIL. A hang ends the run at the watchdog of the test that hangs, and the tests not played are named.
+``reset_both`` must start from the random state of a fresh run (``+verilator+rand+reset+2``), so it keeps a run of
+its own and fails when it is not the first test of its run. ``workload`` keeps its own run as well, because the
+power check takes the run named ``test=workload`` and its stream window.
+
+.. list-table:: Bench runs, 12 for each design file
+   :header-rows: 1
+
+   * - Design file
+     - Runs
+   * - ``design.json`` (A0)
+     - unchanged, one test a run: ``workload``, ``params``, ``commit``, ``curve``, ``size_err``, ``queue_full``,
+       ``reset_core``, ``reset_ctrl``, ``reset_both``, ``edges``, ``abandon``, ``stops``
+   * - ``design_a1.json`` (A1) and ``design_a1_c2.json`` (change 2 alone)
+     - ``workload``, ``params``, ``commit``, ``a1_round,curve``, ``a1_clear,size_err``, ``a1_flag,queue_full``,
+       ``a1_reset_core,reset_core``, ``a1_reset_ctrl,reset_ctrl``, ``reset_both`` (with ``+verilator+rand+reset+2
+       +verilator+seed+7``), ``edges``, ``abandon``, ``stops``
+
+Each A1 test opens its run, because gate-level simulation starts only the first test of a run from its random and
+all-ones states. The A0 test after it starts from the state that the A1 test left, after its own reset.
+
+The lists were first checked on Verilator builds made outside sign-off (``-O0``, with a clock-gate cell model of
+their own). The twelve A0 tests played with ``+test=NAME`` print exactly the lines that the bench of db5eabf
+printed, apart from sign-off's probe lines. In A1's lists, ``curve``, ``size_err``, ``queue_full``, ``reset_core``
+and ``reset_ctrl`` print the same messages at the same times from their start as when played alone. A list with an
+unknown name and ``reset_both`` in the third place fails::
+
+    [400120.9 ns] ERROR no run named 'no_such_test'
+    [400120.9 ns] ERROR reset_both starts from the random start state and must be the first test of its run
+    list: 3 of 3 tests played, 1 passed
+    list: missed no_such_test reset_both
+    BENCH FAIL
+
+Its first try found a fault in the bench. The clock loops of a test that ends at once (the unknown name) read their
+generation only when they started, after the next test had already moved it on, so two loops drove each clock and
+``reset_both`` hung until its watchdog. The loops now take their generation before the fork.
+
+Mutant 17 is equivalent
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Mutant 17 of both revisions turns the constant 30 of ``sample_entry`` into 28 in the S2 instance of the pooling unit
+(``tile_pooling.sv:177``, where the tile column is ``band_x >> 4`` in the mutated netlist). The S2 instance takes
+the constant only for a sample with ``line_start`` (``band_y`` a multiple of 16, so even) and ``band_y ==
+last_line``, where ``last_line`` is ``(pb_height >> 2) - 1``, loaded at the frame's first S2 sample. An even
+``last_line`` needs bit 2 of ``pb_height`` set, which no multiple of 8 has.
+
+``tb/formal/height.sby`` proves that the parameter bus carries no other height. It joins the video input and the
+register block as ``pde_top`` does, leaves both clocks, both resets after the power-on reset, ``test_mode`` and
+every port free, and holds ``scan_en`` low as the functional mode does. With the invariants of
+``tb/formal/height_invariants.sv`` (a held height is legal once a commit has been accepted, every commit toggle is at
+rest before that, and the engine leaves STOPPED only with a legal current height), k-induction of depth 6 shows that
+``pb_height`` is always a multiple of 8 from 64 to 2048. From the repository root, in a few seconds::
+
+    $ sby -f -d build/height_proof tb/formal/height.sby
+    SBY [build/height_proof] summary: successful proof by k-induction.
+    SBY [build/height_proof] DONE (PASS, rc=0)
+
+It passes on the RTL of A1 and of change 2 alone as well (``build/pde_a1/rtl``, ``build/pde_a1_c2/rtl``). It was seen
+to fail twice. With ``height_ok`` relaxed to multiples of 4 in a scratch copy of the register block, induction
+fails on the held-height invariant, and a bounded check of 30 steps reaches it in 6. With ``scan_en`` high at the
+register block, whose held set then follows FRAME_SIZE at every edge, a bounded check without the invariants
+reaches an illegal ``pb_height`` in 15 steps.
+
+The one remaining way in is the value of ``last_line`` before the first S2 sample after power-on, because that
+register has no reset. The filter bank's valid bits are reset, every position travels with its sample from the
+video input, and the band filter emits a frame's samples in raster order from (0, 0), so the sample that loads
+``last_line`` comes first. Mutant 17 therefore changes no output in the functional mode, and no test can catch it.
+The scan mode lies outside the draw, because sign-off holds ``scan_en`` at 0 and sets aside mutants that show only
+when a clock gate's test pin rises. The mutants check cannot decide it within its time, so it stays a survivor,
+within the bar of 26 of 30.
+
+Runs
+~~~~
+
+``signoff run CONFIG --only lock,design,bench,mutants,coverage -j 4``, one at a time beside two place-and-route runs.
+Almost all of each run's time went to its three Verilator builds (bench, coverage, mutants), 20 to 45 minutes
+each. A0's run before the change was made on a copy of commit db5eabf (``git archive``), without the lock check,
+because the copy has no locked files beside it. The A1 figures before the change are those of the A1 release run of
+8f8a625 (``runs/closure.rst``), whose RTL, bench and list are those of db5eabf; it was not run again. The runs after
+the change are on the working tree, which changes only the bench, the two A1 design files and this record, on top
+of the commit named.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision, run
+     - Bench
+     - Lines, branches covered
+     - Mutants caught, all and control
+   * - A0 before, copy of db5eabf
+     - 16 of 16 items, 12 tests in 12 runs, 10.8 s
+     - 100% (788 of 788), 98.897% (269 of 272)
+     - 29 of 30, 20 of 20 (17 survives)
+   * - A0 after, on top of a0cb65d (``build/fn_a0``)
+     - 16 of 16 items, 12 tests in 12 runs, 13.3 s
+     - 100% (788 of 788), 98.897% (269 of 272)
+     - 29 of 30, 20 of 20 (17 survives)
+   * - A1 before, release run of 8f8a625
+     - 16 of 16 items, 12 of 17 tests in 12 runs
+     - 99.7%, 97.8% (``register_block`` lines 280 and 281 missed)
+     - 29 of 30, 20 of 20 (17 survives)
+   * - A1 after, on top of 34855a7 (``build/fn_a1``)
+     - 16 of 16 items, 17 tests in 12 runs, 18.4 s
+     - 100% (791 of 791), 98.905% (271 of 274)
+     - 29 of 30, 20 of 20 (17 survives)
+   * - Change 2 alone before, run of 8979da8
+     - 16 of 16 items, 12 of 17 tests in 12 runs
+     - 99.7%, 97.8%
+     - 29 of 30, 20 of 20 (17 survives)
+   * - Change 2 alone after, on top of 7f5e590 (``build/fn_a1_c2``, bench only)
+     - C2_BENCH
+     - not run
+     - not run
+
+The bench times are the sums of the runs' own Verilator walltime lines, against sign-off's 40 s. The lines of the
+runs::
+
+    A0 before
+    PASS  design       14 of 14 items passed, 1 s
+    PASS  bench        16 of 16 items passed, 3474 s
+    PASS  coverage     3 of 3 items passed, 3475 s
+    PASS  mutants      2 of 2 items passed, 3629 s
+    SIGNOFF PARTIAL pde (not signed off): 4 passed; not run: lock, gatesim, ...
+
+    A0 after
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  bench        16 of 16 items passed, 6941 s
+    PASS  coverage     3 of 3 items passed, 6945 s
+    PASS  mutants      2 of 2 items passed, 7102 s
+    SIGNOFF PARTIAL pde (not signed off): 5 passed; not run: gatesim, ...
+
+    A1 after
+    PASS  lock         1 of 1 items passed, 0 s
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  coverage     3 of 3 items passed, 6459 s
+    PASS  bench        16 of 16 items passed, 6460 s
+    PASS  mutants      2 of 2 items passed, 6645 s
+    SIGNOFF PARTIAL pde_a1 (not signed off): 5 passed; not run: gatesim, ...
+
+    A1 after, items
+    lines     100 % (at least 90), 791 of 791 covered
+    branches  98.905 % (at least 90), 271 of 274 covered; not .../difference_unit.sv:81 (cond_then), .../difference_unit.sv:82 (cond_then)
+    all       96.667 % (at least 85), 29 of 30 caught (2 others proved equivalent, 1 set aside)
+    control   100 % (at least 70), 20 of 20 caught (2 others proved equivalent)
+    note: survivor 17 (all): .../pde_a1/rtl/tile_pooling.sv:177: bit 1 of a constant inverted in 'single_line ? 5'd30 : tile_column', in the logic of u_pool.sample_entry (Yosys's $mux, pin B, bit 1 of 5)
+
+    Change 2 alone
+    PASS  lock         1 of 1 items passed, 0 s
+    PASS  design       14 of 14 items passed, 2 s
+
+The run of the variant with change 2 alone (``design_a1_c2.json``) had passed lock and design when it was stopped;
+its bench, coverage and mutants did not finish.
+
+A0's items read the same before and after, and every A0 mutant has the same verdict and is caught by the same run.
+In A1 the two branches left are the clips of section Branches left uncovered. A second test in a list catches what
+it catches alone: A1's mutant 97 (``vi_valid | e1_valid`` stuck at 0 in ``transfer_function.sv:237``, the case of
+section ENGINE.running after a control reset, which needs its exact ctrl_clk phase) failed ``reset_ctrl`` after
+``a1_reset_ctrl`` with the line that it gives alone::
+
+    [1961152.1 ns] ERROR ENGINE reads 0x00000000 with running 0, performed while a processed pair was between E1 and E3
+    list: 2 of 2 tests played, 1 passed
+    list: missed reset_ctrl
+
+Mutants 5 and 102 were caught by ``size_err`` and ``reset_ctrl`` in the second place, 93 and 96 by
+``a1_reset_core``.
+
+Not run: gate-level simulation, which needs netlists that are being rebuilt, and coverage and mutants of the
+variant with change 2 alone.

@@ -131,12 +131,17 @@ module pde_tb;
   );
 
   // Run state
-  string       test_name   = "";
-  int unsigned seed        = 1;
-  int unsigned random_word = 32'h1234_5678;
-  int          errors      = 0;
-  bit          checks_on   = 1'b0;
-  real         watchdog_ns = 0.0;
+  string       test_name     = "";
+  string       test_names [$];
+  string       missed_tests [$];
+  int          tests_played  = 0;
+  bit          test_open     = 1'b0;
+  int unsigned seed          = 1;
+  int unsigned random_word   = 32'h1234_5678;
+  int          errors        = 0;
+  bit          checks_on     = 1'b0;
+  real         watchdog_ns   = 0.0;
+  real         test_start_ns = 0.0;
 
   function automatic void fail(input string what);
     errors++;
@@ -162,14 +167,42 @@ module pde_tb;
     return low + (draw() % (high - low + 1));
   endfunction
 
-  task automatic finish_run();
+  // Close the current test; a test with a missed check goes on the list of misses
+  function automatic void close_test();
     if (errors == 0) begin
       progress("all checks passed");
-      $display("BENCH PASS");
     end else begin
       $display("%s: %0d check(s) missed", test_name, errors);
-      $display("BENCH FAIL");
+      missed_tests.push_back(test_name);
     end
+    tests_played++;
+    test_open = 1'b0;
+  endfunction
+
+  function automatic string join_names(input string names [$], input int first);
+    string text;
+    text = "";
+    for (int i = first; i < names.size(); i++)
+      text = {text, i > first ? " " : "", names[i]};
+    return text;
+  endfunction
+
+  // End the run: BENCH PASS only when every listed test was played and passed
+  task automatic finish_run();
+    if (test_open)
+      close_test();
+    if (test_names.size() > 1) begin
+      $display("list: %0d of %0d tests played, %0d passed", tests_played, test_names.size(),
+               tests_played - missed_tests.size());
+      if (missed_tests.size() > 0)
+        $display("list: missed %s", join_names(missed_tests, 0));
+      if (tests_played < test_names.size())
+        $display("list: not played %s", join_names(test_names, tests_played));
+    end
+    if (missed_tests.size() == 0 && tests_played == test_names.size())
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
     $finish;
   endtask
 
@@ -178,60 +211,134 @@ module pde_tb;
   `include "tb/pde_tb_runs.svh"
   `include "tb/pde_tb_a1.svh"
 
-  // Start clocks and dispatch the run
-  initial begin
+  // Core and control clocks
+  // Every test restarts both clocks from its own start time, so that a test in a list sees the ctrl_clk phase of
+  // its seed exactly as it does when played alone. A clock loop ends when the generation moves on.
+  int clock_generation = 0;
+
+  task automatic stop_clocks();
+    clock_generation++;
+    core_clk = 1'b0;
+    ctrl_clk = 1'b0;
+  endtask
+
+  // Take the generation before the fork, because the forked loops start only when the caller waits, and a test
+  // that ends at once would otherwise let them see the next test's generation.
+  task automatic start_clocks();
+    int generation;
+    generation = clock_generation;
+    fork
+      begin
+        #0.5;
+        while (generation == clock_generation) begin
+          #(core_period_ns / 2.0);
+          if (generation == clock_generation)
+            core_clk = ~core_clk;
+        end
+      end
+      begin
+        #0.5;
+        #(ctrl_phase_ns);
+        while (generation == clock_generation) begin
+          #(ctrl_period_ns / 2.0);
+          if (generation == clock_generation)
+            ctrl_clk = ~ctrl_clk;
+        end
+      end
+    join_none
+  endtask
+
+  // Return the bench's ports and run state to their values at time 0
+  task automatic clear_bench();
+    checks_on = 1'b0;
+    watchdog_ns = 0.0;
+    errors = 0;
+    core_rst_n = 1'b1;
+    ctrl_rst_n = 1'b1;
+    s_ref_tdata = '0;
+    s_ref_tvalid = 1'b0;
+    s_ref_tuser = 1'b0;
+    s_ref_tlast = 1'b0;
+    s_tst_tdata = '0;
+    s_tst_tvalid = 1'b0;
+    s_tst_tuser = 1'b0;
+    s_tst_tlast = 1'b0;
+    m_tile_tready = 1'b1;
+    reg_req = 1'b0;
+    reg_we = 1'b0;
+    reg_addr = '0;
+    reg_wdata = '0;
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    clear_port_state();
+    clear_video_state();
+    clear_run_state();
+    clear_a1_state();
+  endtask
+
+  // Start a test with its own seed and ctrl_clk phase
+  task automatic start_test(input string name);
     int unsigned hash;
     string revision_text;
     string code_text;
-    void'($value$plusargs("test=%s", test_name));
-    void'($value$plusargs("period_ns=%f", core_period_ns));
+    stop_clocks();
+    clear_bench();
+    test_name = name;
+    test_open = 1'b1;
+    test_start_ns = $realtime;
     hash = 0;
     foreach (test_name[i])
       hash = hash * 31 + test_name[i];
     seed = hash;
     void'($value$plusargs("seed=%d", seed));
-    trace_registers = $test$plusargs("trace_registers");
     random_word = (seed == 0) ? 32'h9e37_79b9 : seed;
     repeat (4)
       void'(draw());
     ctrl_phase_ns = 1.0 + draw_range(0, 17999) / 1000.0;
-    core_rst_n = 1'b1;
-    ctrl_rst_n = 1'b1;
+    if (test_names.size() > 1)
+      $display("[%0.1f ns] list: test %0d of %0d, %s", $realtime, tests_played + 1, test_names.size(), test_name);
     $display("%s: core_clk %0.3f ns, ctrl_clk %0.3f ns, ctrl phase %0.3f ns, seed %0d",
              test_name, core_period_ns, ctrl_period_ns, ctrl_phase_ns, seed);
     revision_text = REVISION_A1 ? "A1" : "A0";
     code_text = ROUNDING ? "rounded" : "truncated";
     $display("%s: expecting revision %s, overlay code %s", test_name, revision_text, code_text);
-    run_selected();
+    start_clocks();
+  endtask
+
+  // Play +test=NAME, or the tests of +tests=NAME,NAME,... in their order
+  initial begin
+    string list_text;
+    int first;
+    void'($value$plusargs("period_ns=%f", core_period_ns));
+    trace_registers = $test$plusargs("trace_registers");
+    if ($value$plusargs("tests=%s", list_text)) begin
+      first = 0;
+      for (int i = 0; i <= list_text.len(); i++)
+        if (i == list_text.len() || list_text[i] == ",") begin
+          test_names.push_back(list_text.substr(first, i - 1));
+          first = i + 1;
+        end
+    end else begin
+      void'($value$plusargs("test=%s", test_name));
+      test_names.push_back(test_name);
+    end
+    foreach (test_names[index]) begin
+      start_test(test_names[index]);
+      run_selected();
+      close_test();
+    end
     finish_run();
   end
 
-  // Core and control clocks, started once the run has set the phase
-  initial begin
-    #0.5;
-    forever begin
-      #(core_period_ns / 2.0);
-      core_clk = ~core_clk;
+  // Stop a hung test
+  initial forever begin
+    #100;
+    if (watchdog_ns > 0.0 && $realtime - test_start_ns > watchdog_ns) begin
+      errors++;
+      $display("[%0.1f ns] ERROR watchdog: %s still running after %0.0f ns", $realtime, test_name, watchdog_ns);
+      finish_run();
     end
-  end
-
-  initial begin
-    #0.5;
-    #(ctrl_phase_ns);
-    forever begin
-      #(ctrl_period_ns / 2.0);
-      ctrl_clk = ~ctrl_clk;
-    end
-  end
-
-  // Stop a hung run
-  initial begin
-    while (watchdog_ns <= 0.0)
-      #100;
-    #(watchdog_ns);
-    $display("[%0.1f ns] ERROR watchdog: %s still running after %0.0f ns", $realtime, test_name, watchdog_ns);
-    $display("BENCH FAIL");
-    $finish;
   end
 
 endmodule

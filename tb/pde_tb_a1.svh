@@ -459,3 +459,10 @@
     report_outputs("a1_reset_ctrl");
     reg_check(ADDR_FRAME_COUNT, frames_since_reset, 32'hffff_ffff, "FRAME_COUNT after the a1_reset_ctrl frames");
   endtask
+
+  // Return the A1 run state to its values at time 0
+  task automatic clear_a1_state();
+    frames_since_reset = 0;
+    core_edge_ns = $realtime;
+    core_period_seen_ns = 0.0;
+  endtask

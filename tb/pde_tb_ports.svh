@@ -262,3 +262,20 @@
       end
     end
   end
+
+  // Return the port state to its values at time 0
+  task automatic clear_port_state();
+    core_resets = 0;
+    ctrl_resets = 0;
+    core_release_ns = 0.0;
+    ctrl_release_ns = 0.0;
+    access_busy = 1'b0;
+    access_start_ns = 0.0;
+    seen_req = 1'b0;
+    seen_ack = 1'b0;
+    seen_we = 1'b0;
+    seen_rdata = '0;
+    seen_valid = 1'b0;
+    core_low_edges = 0;
+    edges_since_release = 0;
+  endtask

@@ -909,6 +909,10 @@
     for (int kind = 0; kind < 4; kind++)
       records_seen[kind] = 0;
 
+    // Only a fresh run has the random start state, so this test must open its list
+    if (tests_played > 0)
+      fail("reset_both starts from the random start state and must be the first test of its run");
+
     // Let the random start state run, then reset both domains together
     idle = draw_range(150, 600);
     progress($sformatf("random start state for %0d ns", idle));
@@ -945,4 +949,16 @@
     play_all("small after both resets");
     report_outputs("reset_both");
     check_counters("small after both resets", 0, 32'h0);
+  endtask
+
+  // Return the run state to its values at time 0
+  task automatic clear_run_state();
+    frame_base = 0;
+    polling = 1'b0;
+    last_core_rise_ns = $realtime;
+    core_rise_step_ns = 0.0;
+    sparse_run = 1'b0;
+    sparse_phase = 0;
+    sparse_pairs = 0;
+    sparse_edges.delete();
   endtask

@@ -587,3 +587,42 @@
                        records_seen[0] + records_seen[1] + records_seen[2] + records_seen[3],
                        records_seen[0], records_seen[1], records_seen[2], records_seen[3]));
   endfunction
+
+  // Return the source, sink and checker state to its values at time 0
+  // Loaded cases and curve words are kept, because no test writes the case arrays and every test loads its curves.
+  task automatic clear_video_state();
+    play_clear();
+    core_edge = 0;
+    source_run = 1'b0;
+    source_shown = 1'b0;
+    source_line = 0;
+    source_end = 0;
+    source_pause = -1;
+    frames_started = 0;
+    frame_start_edge.delete();
+    pairs_accepted = 0;
+    first_pair_edge = -1;
+    last_pair_edge = -1;
+    first_pair_ns = 0.0;
+    last_pair_ns = 0.0;
+    latency_on = 1'b0;
+    pending_pairs.delete();
+    latency_max = 0;
+    ovl_seen = 0;
+    ovl_misses = 0;
+    sink_mode = 0;
+    for (int kind = 0; kind < 4; kind++) begin
+      record_words[kind] = '0;
+      records_seen[kind] = 0;
+    end
+    record_length = 0;
+    records_dropped = 0;
+    tile_words_seen = 0;
+    tile_misses = 0;
+    drop_mode = 1'b0;
+    sink_waiting = 1'b0;
+    sink_data = '0;
+    sink_last = 1'b0;
+    second_commit = 1'b0;
+    committing = 1'b0;
+  endtask
