@@ -256,7 +256,7 @@ each. A0's run before the change was made on a copy of commit db5eabf (``git arc
 because the copy has no locked files beside it. The A1 figures before the change are those of the A1 release run of
 8f8a625 (``runs/closure.rst``), whose RTL, bench and list are those of db5eabf; it was not run again. The runs after
 the change are on the working tree, which changes only the bench, the two A1 design files and this record, on top
-of the commit named.
+of the commit named; commit 818967f holds those bench and design files.
 
 .. list-table::
    :header-rows: 1
@@ -286,7 +286,7 @@ of the commit named.
      - 99.7%, 97.8%
      - 29 of 30, 20 of 20 (17 survives)
    * - Change 2 alone after, on top of 7f5e590 (``build/fn_a1_c2``, bench only)
-     - C2_BENCH
+     - 16 of 16 items, 17 tests in 12 runs, 19.0 s
      - not run
      - not run
 
@@ -323,12 +323,11 @@ runs::
     control   100 % (at least 70), 20 of 20 caught (2 others proved equivalent)
     note: survivor 17 (all): .../pde_a1/rtl/tile_pooling.sv:177: bit 1 of a constant inverted in 'single_line ? 5'd30 : tile_column', in the logic of u_pool.sample_entry (Yosys's $mux, pin B, bit 1 of 5)
 
-    Change 2 alone
+    Change 2 alone after (-D a1=build/pde_a1_c2 -D design=design_a1_c2.json --only lock,design,bench)
     PASS  lock         1 of 1 items passed, 0 s
     PASS  design       14 of 14 items passed, 2 s
-
-The run of the variant with change 2 alone (``design_a1_c2.json``) had passed lock and design when it was stopped;
-its bench, coverage and mutants did not finish.
+    PASS  bench        16 of 16 items passed, 2230 s
+    SIGNOFF PARTIAL pde_a1 (not signed off): 3 passed; not run: coverage, mutants, gatesim, ...
 
 A0's items read the same before and after, and every A0 mutant has the same verdict and is caught by the same run.
 In A1 the two branches left are the clips of section Branches left uncovered. A second test in a list catches what

@@ -75,3 +75,6 @@ release 1.0 rebuilt,db5eabf,final of a clean clone (8 threads; make paths on it 
 1.1 final,7f5e590,final (own extraction; make paths and clock-check),0.262,,0.111,0,0,,"hold 0.111 in func shift and capture; clock 3.807/0.557 ns; SRAM inputs 83 over 0.3 ns, 0 over 0.5 ns (worst 0.455); one slew violator left (wire17467 1.51 to 1.55 ns); ctrl_clk port 233.8 fF; no signoff run yet"
 1.1 a1 eco,7f5e590,A1 ECO on the final of 7f5e590 (make eco-a1),,,,,0,,"26 and 22 spare cells; 0 router markers; 0 antenna violations (flow check)"
 1.1 a1 xor and paths,7f5e590,A1 layout of make eco-a1 (make a1-xor and make paths-a1),0.262,,0.111,,,,"XOR below mcon PASS (187 s); SRAM inputs 0 over 0.5 ns; spare check on the A0 final: 4.18% but wire12562 106.2 um from a spare"
+bench lists a0,818967f (working tree on a0cb65d),signoff run --only lock design bench coverage mutants (A0),,,,,,,"PASS: bench 16/16, mutants 29/30 and 20/20 (17 survives; proved equivalent by tb/formal/height.sby), lines 100% branches 98.9%; 7,102 s at 4 jobs"
+bench lists a1,818967f (working tree on 34855a7),signoff run --only lock design bench coverage mutants (A1),,,,,,,"PASS: 17 tests in 12 runs; mutants 29/30 and 20/20; lines 100% (791/791) branches 98.905%; register block line 280 covered; 6,645 s"
+bench lists a1 c2,818967f (working tree on 7f5e590),signoff run --only lock design bench (change 2 alone),,,,,,,"PASS: bench 16/16, 17 tests in 12 runs, 2,230 s; coverage and mutants not run"
