@@ -76,17 +76,19 @@ set_output_delay {*}$core_arrival -max 10.0 $core_scan_out
 set_output_delay {*}$core_arrival -min 0.0 $core_scan_out
 set_output_delay {*}$ctrl_arrival -max 10.0 [get_ports {scan_out[7]}]
 set_output_delay {*}$ctrl_arrival -min 0.0 [get_ports {scan_out[7]}]
-set_input_delay {*}$core_arrival -max 10.0 [get_ports {scan_en test_mode}]
-set_input_delay {*}$core_arrival -min 0.0 [get_ports {scan_en test_mode}]
-set_input_delay {*}$ctrl_arrival -max 10.0 -add_delay [get_ports {scan_en test_mode}]
-set_input_delay {*}$ctrl_arrival -min 0.0 -add_delay [get_ports {scan_en test_mode}]
+set_input_delay {*}$core_arrival -max 10.0 [get_ports test_mode]
+set_input_delay {*}$core_arrival -min 0.0 [get_ports test_mode]
+set_input_delay {*}$ctrl_arrival -max 10.0 -add_delay [get_ports test_mode]
+set_input_delay {*}$ctrl_arrival -min 0.0 -add_delay [get_ports test_mode]
 
-# Scan enable into each domain against its own clock
-# scan_en carries one budget against each clock, and each domain's scan enable pins are timed against their own. Its
-# budget against one clock into the other clock's registers is no path of the tester's, which changes scan_en in
-# step with the clock that it pulses next, so that pairing is cut, setup and hold.
-set_false_path -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks ctrl_clk]
-set_false_path -from [get_clocks ctrl_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
+# Scan enable
+# The tester changes scan_en only while both clocks are low, at least 11.2 ns before the next rising edge at the
+# clock pins, as it does the resets. Its delay to every scan enable pin of both domains is therefore bounded to one
+# core period, and its hold is not checked. Timed as an input of either clock instead, its budget against one clock
+# into the other clock's registers would be a crossing, which no bound of one core period can hold with 10 ns of
+# input delay after the clock's mean arrival.
+set_max_delay 11.2 -ignore_clock_latency -from [get_ports scan_en]
+set_false_path -hold -from [get_ports scan_en]
 
 # Resets
 # Each raw reset drives its reset net through the test bypass and changes only while both clocks are low, so its

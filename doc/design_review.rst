@@ -263,8 +263,9 @@ the test or run that covers it. Bench runs are selected with ``+test=NAME``.
      - Capture (``scan_en`` low, ``test_mode`` high) was no mode. ``func`` and ``shift`` both hold ``scan_en``
        constant, so its change before and after the capture pulse reached the 12,422 scan enable pins untimed
      - moderate
-     - A ``capture`` mode at 40 ns times ``scan_en`` against each domain's clock, setup and hold. The
-       specification's Test section shows class by class that ``func`` and ``shift`` time every other capture path
+     - A ``capture`` mode at 40 ns bounds ``scan_en`` to every scan enable pin to 11.2 ns, as the resets, since the
+       tester changes it only while both clocks are low. The specification's Test section shows class by class
+       that ``func`` and ``shift`` time every other capture path
      - Sign-off ``slack`` in ``capture``; ``signoff run --early`` with the three modes
    * - H7
      - The ports are timed with a ``buf_4`` driver and a 10 fF load, and nothing told the chip what that asks of

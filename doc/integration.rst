@@ -368,8 +368,8 @@ capturing flop outside, must fit within the budget after the two clock trees are
      - Asynchronous, released by the synchronizer of its own domain
 
 ``scan_en`` and ``test_mode`` are held at 0 in ``func``. In ``shift`` both are held at 1. In ``capture``
-``test_mode`` is held at 1 and ``scan_en`` is free (section Scan). In both test modes every port has 10.0 ns in
-and out (a quarter of the 40 ns period), ``scan_en`` in capture too, and the resets keep their 11.2 ns bound. Crossings
+``test_mode`` is held at 1 and ``scan_en`` is free (section Scan). In both test modes every other port has 10.0 ns
+in and out (a quarter of the 40 ns period). The resets, and ``scan_en`` in capture, keep an 11.2 ns bound. Crossings
 between ``core_clk`` and ``ctrl_clk`` are bounded to 11.2 ns inside the block and need nothing from you in
 functional operation.
 
@@ -495,8 +495,8 @@ To capture, set ``scan_en`` to 0, keep ``test_mode`` at 1 and pulse one clock at
 cycle must pulse ``core_clk`` or ``ctrl_clk``, never both. The paths between the two domains are timed for setup
 only, and the two clock trees are not balanced against each other, so a crossing pulsed on both sides at once would
 race. Change a reset pin that a pattern pulses only while both clocks are low and at least 11.2 ns before the next
-rising edge at the clock pins. Drive ``scan_en`` like the other inputs, within 10 ns of the clock: the ``capture``
-constraints time it to every scan enable pin for setup and hold.
+rising edge at the clock pins, and change ``scan_en`` under the same rule. The ``capture`` constraints bound its
+delay to every scan enable pin to 11.2 ns and check no hold.
 
 .. list-table:: Chains of the final netlist (flow of commit c90fa01, ``make scan-flush``)
    :header-rows: 1

@@ -641,8 +641,8 @@ The tester runs both clocks at 25 MHz (40 ns) to shift and to capture. To shift,
 high and both clocks run. To capture, ``scan_en`` is low, ``test_mode`` stays high, and each capture cycle pulses
 either ``core_clk`` or ``ctrl_clk``, never both. The two clock trees are not balanced against each other, so a
 crossing that launched and captured on the same pulse would race. In test, the reset pins change only while both
-clocks are low, at least 11.2 ns before the next rising edge at the clock pins, and ``scan_en`` is driven like
-any other input, within a quarter of the period. In functional operation ``scan_en`` and ``test_mode`` are tied
+clocks are low, at least 11.2 ns before the next rising edge at the clock pins, and so does ``scan_en``. In
+functional operation ``scan_en`` and ``test_mode`` are tied
 low.
 
 .. list-table:: Constraint modes
@@ -671,10 +671,12 @@ clock gates, and no setup or hold check of these cells in the Liberty depends on
 the clock tree database of the release 1.1 build (OpenSTA at ss and ff, placement parasitics), the shift constraints
 with ``scan_en`` held at 0 instead of 1 gave the same setup and hold slack as ``shift`` at all 24,310 endpoints.
 What neither ``func`` nor ``shift`` times is ``scan_en`` itself, which both hold constant, so its fall before the
-capture pulse and its rise after it reach the 12,422 scan enable pins unchecked. ``capture`` leaves ``scan_en`` free
-and times it as an input of both clocks, 10 ns from their mean arrival, with setup and hold, and times every other
-path as ``shift`` does. On the same database the farthest scan enable pin is 7.70 ns from the ``scan_en`` pin at
-ss.
+capture pulse and its rise after it reach the 12,422 scan enable pins unchecked. ``capture`` leaves ``scan_en`` free,
+bounds its delay from the pin to every scan enable pin to 11.2 ns with no hold check, as for the reset pins, and
+times every other path as ``shift`` does. Timed instead as an input of both clocks, 10 ns after their mean
+arrival, its budget against one clock into the other clock's registers is a crossing that starts 13.5 ns after the
+edge (3.5 ns of tree and 10 ns outside), which the crossing bound of 11.2 ns cannot hold. On the same database the
+farthest scan enable pin is 7.70 ns from the ``scan_en`` pin at ss.
 
 .. list-table:: Capture paths by class
    :header-rows: 1
@@ -709,8 +711,8 @@ ss.
        would miss hold into the video input by 0.35 ns at ff on the clock tree database
    * - ``scan_en`` to every ``SCE`` pin
      - ``capture``
-     - Held constant in ``func`` and ``shift``. Timed as an input of both clocks at a quarter of the period,
-       setup and hold
+     - Held constant in ``func`` and ``shift``. Bounded to 11.2 ns from the pin with no hold check, because it
+       changes only while both clocks are low
 
 Spare cells
 ===========

@@ -102,13 +102,20 @@ Capture mode
 ``constraints/capture.sdc`` times scan capture: ``test_mode`` high, ``scan_en`` free, both clocks at 40 ns. Its
 first form gave ``scan_en`` a budget against both clocks, and on release 1.0's layout the budget against
 ``core_clk`` into a ``ctrl_clk`` register fell under the crossing bound of 11.2 ns: setup -9.812 ns at
-``u_regs/frame_height[0]/SCE``. With that pairing cut, the same layout gives +4.785 ns setup and +0.064 ns hold
-(``scan_en`` straight into ``spare_30_flop/SCE``). ``signoff run --early`` on this flow's scanned placement, with
-the three modes::
+``u_regs/frame_height[0]/SCE``. The second form cut that pairing with a false path, which the continuous
+integration's early sign-off run then failed (``constrained``, no bound on the crossings into the other domain's
+``SCE`` pins), and a bound of 38.8 ns in its place broke the specification's longest bound (``sdc``,
+``set_max_delay: 38.8 (at most 11.2)``). No bound of 11.2 ns can hold that pairing, since its launch alone is
+13.5 ns after the edge (3.5 ns of tree and the 10 ns input delay). The tester changes ``scan_en`` only while both
+clocks are low, as it does the resets, so the third form bounds its delay from the pin to every scan enable pin to
+11.2 ns with no hold check. On the 1.1 final of 7f5e590 (own extraction at ss) that gives +3.69 ns at
+``u_regs/reg_ack/SCE``, 6.75 ns from the pin. ``signoff run --early`` on this flow's scanned placement, with the
+three modes::
 
-    PASS  exceptions   3 of 3 items passed, 140 s
-    PASS  constrained  26 of 26 items passed, 140 s
-    PASS  sdc          33 of 33 items passed, 141 s
+    PASS  exceptions   3 of 3 items passed, 93 s
+    PASS  sdc          33 of 33 items passed, 93 s
+    PASS  constrained  26 of 26 items passed, 102 s
+            note: timed by set_max_delay alone, with no port budget: core_rst_n, ctrl_rst_n, scan_en
 
 Repair margins
 --------------
