@@ -100,7 +100,7 @@ $(RESULTS_A1)/reports/gds_xor.rpt: $(A0_GDS) $(RESULTS_A1)/6_final.gds scripts/g
 A1_DESIGN = $(if $(filter 1,$(A1_CHANGES)),design_a1.json,design_a1_c2.json)
 A1_SIGNOFF_INPUTS = $(RESULTS_A1)/6_final.odb $(RESULTS_A1)/6_final.gds $(RESULTS_A1)/6_final.v $(RESULTS_A1)/1_synth.v
 A1_SIGNOFF_RUN = signoff run signoff/$(DESIGN)_a1.toml -D results=$(RESULTS) -D a1=$(RESULTS_A1) \
-	-D design=$(A1_DESIGN) --record --out $(RESULTS_A1)/signoff -j $(SIGNOFF_JOBS)
+	-D design=$(A1_DESIGN) $(SIGNOFF_MODE) --out $(RESULTS_A1)/signoff -j $(SIGNOFF_JOBS)
 
 .PHONY: signoff-a1
 signoff-a1: $(A1_SIGNOFF_INPUTS) $(SOURCES_TOML)

@@ -10,8 +10,8 @@ read_constraints
 set_propagated_clock [all_clocks]
 
 # Leave test_mode's paths, and scan_en's setup, to sign-off, as in the clock tree stage
-# scan_en's hold is repaired here, because in capture it changes after the clock edge, and the spare flip-flops take
-# it straight from the port net: the first final of this flow kept +0.008 ns at ff into spare_30_flop/SCE.
+# scan_en's hold is repaired here, because in capture it changes after the clock edge: a final that left it to
+# sign-off kept +0.008 ns at ff into spare_30_flop/SCE.
 set_false_path -from [get_ports test_mode]
 set_false_path -setup -from [get_ports scan_en]
 set_dont_use_cells
@@ -261,6 +261,11 @@ puts "Clock trim: [dict size $trimmed] delay cells one step faster"
 # Setup and hold are then checked on the same parasitics.
 global_route -start_incremental
 if {$::env(ECO_STEP) eq "electrical"} {
+    # Judge the step at 95% of the constraints' slew limit of 1.5 ns
+    # An upsized driver's net is rerouted after the step, and the new wires can be longer: the first 1.1 final
+    # kept wire17467 at 1.51 to 1.55 ns, upsized once to a clkbuf_2 and then passed at under 1.5 ns on the old
+    # wires. The constraints' limit is restored before the step's reports.
+    set_max_transition [expr {1.5 * 0.95}] [current_design]
     upsize_violators
     set left [electrical_violators]
     puts "Electrical: [llength $left] drivers of violators left after upsizing"
@@ -302,6 +307,7 @@ if {$::env(ECO_STEP) eq "electrical"} {
         $buffer setPlacementStatus PLACED
         puts "Electrical: electrical_buffer_$index takes the loads of $name"
     }
+    set_max_transition 1.5 [current_design]
     report_worst_slack -max
     report_worst_slack -min
 } else {

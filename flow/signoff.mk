@@ -1,6 +1,9 @@
 # Whole sign-off
 
 SIGNOFF_JOBS ?= 8
+
+# Renew the recorded figures, or judge a release against them with SIGNOFF_MODE=--release
+SIGNOFF_MODE ?= --record
 SIGNOFF_OUT = $(RESULTS)/signoff
 SIGNOFF_SUMMARY = $(RESULTS)/signoff_summary.txt
 SIGNOFF_TIME = $(RESULTS)/signoff_time.txt
@@ -54,7 +57,7 @@ signoff: signoff-start $(SIGNOFF_INPUTS) $(SOURCES_TOML)
 	@: > $(SIGNOFF_SUMMARY)
 	@rm -f $(LOGS)/signoff_*.log
 	@date +%s > $(RESULTS)/signoff_checks_start
-	$(call signoff_check,signoff,signoff run signoff/$(DESIGN).toml -D results=$(RESULTS) --record --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS),grep -q '^SIGNOFF PASS' $(LOGS)/signoff_signoff.log)
+	$(call signoff_check,signoff,signoff run signoff/$(DESIGN).toml -D results=$(RESULTS) $(SIGNOFF_MODE) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS),grep -q '^SIGNOFF PASS' $(LOGS)/signoff_signoff.log)
 	$(call signoff_check,clock-check,$(CHECK_MAKE) clock-check CLOCK_CHECK_STAGE=6_final)
 	$(call signoff_check,scan-flush,$(CHECK_MAKE) scan-flush)
 	$(call signoff_check,reset-x,$(CHECK_MAKE) reset-x)

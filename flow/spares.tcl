@@ -87,7 +87,22 @@ proc find_spot {x y width {limit 30000}} {
 
 set flop_master [$db findMaster sky130_fd_sc_hd__sdfxtp_1]
 set clock_net [$block findNet core_clk]
-set scan_enable [$block findNet scan_en]
+# The spare flip-flops take scan_en behind its port buffer, as every scan flip-flop does, so that the port drives
+# one buffer input: on the port net itself they added 74.9 fF of wire to the chip's driver in the first 1.1 final.
+set scan_enable ""
+foreach iterm [[$block findNet scan_en] getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match sky130_fd_sc_hd__buf_* [[$inst getMaster] getName]]} {
+        foreach output [$inst getITerms] {
+            if {[$output isOutputSignal]} {
+                set scan_enable [$output getNet]
+            }
+        }
+    }
+}
+if {$scan_enable eq "" || $scan_enable eq "NULL" || [llength [[$block findNet scan_en] getITerms]] != 1} {
+    error "scan_en: no single port buffer found on the port net"
+}
 set spare_count 0
 
 # Place one spare cell at the nearest free sites, supplies connected and inputs tied low
@@ -369,6 +384,23 @@ foreach point $planned {
 }
 puts "Spare cells: $added clusters at pins and clock tree nodes"
 
+
+# Cover the free core area
+# Repair puts repeaters wherever a long net runs, also where placement left no logic: the first 1.1 final had a
+# buf_16 106 um from every spare cell, in the empty corner west of the north macro row. Points on a grid of a
+# quarter of the reach, outside every keep-out, get a cluster unless one lies within 90% of the reach. The grid
+# over the logic below then shares out the rest of the wanted count.
+set step [expr {int($reach / 4)}]
+set covered 0
+for {set x [expr {[$core xMin] + $step / 2}]} {$x < [$core xMax]} {incr x $step} {
+    for {set y [expr {[$core yMin] + $step / 2}]} {$y < [$core yMax]} {incr y $step} {
+        if {![in_keepout $x $y] && [nearest $x $y] > 0.9 * $reach} {
+            add_cluster $x $y
+            incr covered
+        }
+    }
+}
+puts "Spare cells: $covered clusters to cover the free core area"
 
 # Spread the other clusters on a grid over the placed logic
 # Every grid cell that holds logic and no cluster yet gets one at the centre of its logic. The pitch grows or
