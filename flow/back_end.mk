@@ -125,12 +125,24 @@ endif
 # Electrical step: the last round's wires extracted, the drivers of slew and capacitance violators upsized
 # A round's repair_design buffers long nets, and the new nets are judged by wire load until they are routed and
 # extracted, so a round can leave a violator that only this step sees.
+$(RESULTS)/5_eco_3.hash: FORCE
+	$(call input_hash,flow/eco.tcl flow/macro_edge.tcl flow/held_nets.tcl $(COMMON),$(KIT_VARS) $(ROUTE_END_ITERATION) $(RCX_RULES_MAX) $(RCX_RULES_MIN) $(THREADS))
+
+$(RESULTS)/5_eco_3.odb: $(RESULTS)/5_eco_2.odb $(RESULTS)/5_eco_3.hash
+	$(call run_stage,5_7_extract,ECO_STEP=extract ECO_FROM=5_eco_2 $(OPENROAD) flow/eco.tcl)
+	$(call run_stage,5_8_electrical,ECO_STEP=electrical ECO_FROM=5_eco_2 ECO_TO=5_eco_3 $(OPENROAD) flow/eco.tcl)
+
+# The electrical step once more on the first step's wires
+# The step reroutes the nets that it changes and repairs the antennas of the new wires, and the router moves
+# neighbours too, so the step can leave a new violator: in the final of 8f4d5bf the antenna repair put 11 diodes on
+# the net of u_hist_s2_b addr0[6], which came out at 0.623 ns against its 0.5 ns. With nothing to change, the
+# second step writes the database as it read it.
 $(RESULTS)/5_eco.hash: FORCE
 	$(call input_hash,flow/eco.tcl flow/macro_edge.tcl flow/held_nets.tcl $(COMMON),$(KIT_VARS) $(ROUTE_END_ITERATION) $(RCX_RULES_MAX) $(RCX_RULES_MIN) $(THREADS))
 
-$(RESULTS)/5_eco.odb: $(RESULTS)/5_eco_2.odb $(RESULTS)/5_eco.hash
-	$(call run_stage,5_7_extract,ECO_STEP=extract ECO_FROM=5_eco_2 $(OPENROAD) flow/eco.tcl)
-	$(call run_stage,5_8_electrical,ECO_STEP=electrical ECO_FROM=5_eco_2 ECO_TO=5_eco $(OPENROAD) flow/eco.tcl)
+$(RESULTS)/5_eco.odb: $(RESULTS)/5_eco_3.odb $(RESULTS)/5_eco.hash
+	$(call run_stage,5_9_extract,ECO_STEP=extract ECO_FROM=5_eco_3 $(OPENROAD) flow/eco.tcl)
+	$(call run_stage,5_10_electrical,ECO_STEP=electrical ECO_FROM=5_eco_3 ECO_TO=5_eco $(OPENROAD) flow/eco.tcl)
 
 # Fillers, metal fill, netlist and DEF
 $(RESULTS)/6_final.hash: FORCE

@@ -162,6 +162,28 @@ proc electrical_violators {} {
         }
     }
     close $channel
+
+    # Add the drivers of SRAM inputs over 95% of their 0.5 ns limit
+    # The limit comes from the Liberty copy, so the step's lower design limit does not reach it. The final of
+    # 8f4d5bf had u_hist_s2_b addr0[6] at 0.623 ns after the step rerouted a neighbour and the antenna repair put
+    # 11 diodes on its net.
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction==input"] {
+            if {[get_property $pin lib_pin_name] in {clk0 clk1}} {
+                continue
+            }
+            if {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) <= 0.5 * 0.95} {
+                continue
+            }
+            set source [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+            if {[llength $source] == 1} {
+                dict set drivers [get_full_name [get_cells -of_objects $source]] 1
+            }
+        }
+    }
     return [dict keys $drivers]
 }
 
