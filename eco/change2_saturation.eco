@@ -53,5 +53,11 @@ gate sum_read_or or2_1 {A core_read4 B sum_read X @u_regs/_1470_/Y}
 # Add the enabled flag to the interrupt level
 gate sum_irq and2_1 {A sum_saturated B @u_regs/irq_enable[4]$_DFFE_PN0P_/Q X sum_irq}
 gate sum_irq_or or2_1 {A @u_regs/irq_level$_DFF_PN0_/D B sum_irq X sum_irq_level}
+
+# Protect the interrupt AND's input on the flag net, with the diode of the AND's own cluster
+# On the A0 finals of 8f4d5bf and 1a1d40f the flag's branch to that input broke the met1 side area ratio (565 and
+# 553 against 400), and on the second a diode from the next cluster, 130 um away, did not mend it. The interrupt
+# net takes that diode instead.
+gate sum_flag_irq_diode diode_2 {DIODE sum_saturated} u_regs/irq_level$_DFF_PN0_
 gate sum_irq_diode diode_2 {DIODE sum_irq} u_regs/irq_level$_DFF_PN0_
 tap u_regs/irq_level$_DFF_PN0_ D sum_irq_level

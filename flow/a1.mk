@@ -61,10 +61,12 @@ a1-c2-xor:
 	$(MAKE) --no-print-directory a1-xor A1_CHANGES=2 RESULTS_A1=$(RESULTS_A1)_c2
 
 # Join the patches of the chosen changes in their order
-$(RESULTS_A1)/eco.hash: FORCE
+# The hash covers the A0 database too, so that A1 is built again from a new A0 final even where make is told to take
+# that file as it is (-o, as make signoff does).
+$(RESULTS_A1)/eco.hash: FORCE $(ECO_START)
 	@test -n "$(strip $(A1_CHANGES))" || { echo "[a1] A1_CHANGES is empty"; exit 1; }
 	@test $(words $(A1_GATE_PATCHES)) -eq $(words $(A1_CHANGES)) || { echo "[a1] no gate patch for some of: $(A1_CHANGES)"; exit 1; }
-	$(call input_hash,flow/eco_a1.tcl flow/held_nets.tcl $(COMMON) $(FILL_RULES) $(A1_GATE_PATCHES),$(KIT_VARS) $(A1_CHANGES) $(ROUTE_END_ITERATION) $(THREADS))
+	$(call input_hash,flow/eco_a1.tcl flow/held_nets.tcl $(COMMON) $(FILL_RULES) $(A1_GATE_PATCHES) $(ECO_START),$(KIT_VARS) $(A1_CHANGES) $(ROUTE_END_ITERATION) $(THREADS))
 
 $(RESULTS_A1)/a1.eco: $(RESULTS_A1)/eco.hash
 	cat $(A1_GATE_PATCHES) > $@

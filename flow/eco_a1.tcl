@@ -972,6 +972,38 @@ dict for {name net} $dirty {
 }
 progress "$added_guides pin guides added on li1 and met1"
 
+# Join each li1 guide that no met1 guide overlaps to met1 in its own gcell
+# The router joins the guides of two layers only where they share a gcell. The A0 final of 8f4d5bf kept li1 guides
+# beside, not under, the next met1 guide on two nets that the patch leaves alone (net9900 at place9899/A), and the
+# router stopped on them (DRT-0218, guide not connected). Guides only steer the router, so an unchanged net keeps
+# its wires.
+set joined 0
+foreach net [$block getNets] {
+    set lone {}
+    set covers {}
+    foreach guide [$net getGuides] {
+        if {[$guide getLayer] eq $li1} {
+            lappend lone [$guide getBox]
+        } elseif {[$guide getLayer] eq $met1} {
+            lappend covers [$guide getBox]
+        }
+    }
+    foreach box $lone {
+        set covered 0
+        foreach other $covers {
+            if {[$other xMin] < [$box xMax] && [$other xMax] > [$box xMin] && [$other yMin] < [$box yMax] && [$other yMax] > [$box yMin]} {
+                set covered 1
+                break
+            }
+        }
+        if {!$covered} {
+            odb::dbGuide_create $net $met1 $met2 [odb::new_Rect [$box xMin] [$box yMin] [$box xMax] [$box yMax]] 0
+            incr joined
+        }
+    }
+}
+progress "$joined lone li1 guides joined to met1"
+
 # Take the metal fill off before detailed routing
 # The new wires are then routed against wires and cells alone, and the fill is made again by the same rules.
 set fills 0
