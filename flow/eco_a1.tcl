@@ -1069,6 +1069,139 @@ foreach entry [lsort [concat [lmap entry $added {list added {*}$entry}] [lmap en
     puts "ECO A1: [lindex $entry 0] via [lrange $entry 2 end] on [lindex $entry 1]"
 }
 
+# Put back each A0 via that the route dropped from a pin that stays on its net
+# Where A0 passed through a pin, entering at one via and leaving at another, the reroute of that net may reach the
+# pin at one of them alone, and the dropped via takes its li1 pad along. On the A0 final of 1a1d40f the tie net of
+# cluster 181 lost the via at (626.750, 1225.190) on spare_181_mux2/A0, whose pad stood 5 nm past the pin's li1,
+# and the XOR below mcon failed. Each such via goes back on its net with a met1 pad of the layer's minimum area,
+# unless another net's met1 stands within spacing, which stops the stage. A net that the patch leaves with one pin
+# has no wire and takes none back.
+set readded [dict create]
+foreach entry $added {
+    dict set readded [lrange $entry 1 2] 1
+}
+set met1_area [expr {round([$met1 getArea] * $dbu * $dbu)}]
+set met1_spacing [$met1 getSpacing]
+# Name a net whose met1 comes within spacing of a new pad, or the pad's own net where its met1 comes near without
+# touching
+proc met1_clash {own p0 q0 p1 q1} {
+    global block met1 met1_spacing
+    set x0 [expr {$p0 - $met1_spacing}]
+    set y0 [expr {$q0 - $met1_spacing}]
+    set x1 [expr {$p1 + $met1_spacing}]
+    set y1 [expr {$q1 + $met1_spacing}]
+    foreach net [$block getNets] {
+        if {[$net getWire] eq "NULL"} {
+            continue
+        }
+        set near 0
+        foreach guide [$net getGuides] {
+            set box [$guide getBox]
+            if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
+                set near 1
+                break
+            }
+        }
+        if {!$near} {
+            continue
+        }
+        set paths [odb::new_dbWirePathItr]
+        $paths begin [$net getWire]
+        set path [odb::new_dbWirePath]
+        set shape [odb::new_dbWirePathShape]
+        set found 0
+        while {!$found && [$paths getNextPath $path]} {
+            while {[$paths getNextShape $shape]} {
+                set rect [odb::dbWirePathShape_shape_get $shape]
+                set boxes {}
+                if {[$rect isVia]} {
+                    set via [$rect getTechVia]
+                    if {$via eq "NULL"} {
+                        set via [$rect getVia]
+                    }
+                    lassign [$rect getViaXY] vx vy
+                    foreach vbox [$via getBoxes] {
+                        if {[$vbox getTechLayer] eq $met1} {
+                            lappend boxes [list [expr {[$vbox xMin] + $vx}] [expr {[$vbox yMin] + $vy}] \
+                                [expr {[$vbox xMax] + $vx}] [expr {[$vbox yMax] + $vy}]]
+                        }
+                    }
+                } elseif {[$rect getTechLayer] eq $met1} {
+                    lappend boxes [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+                }
+                foreach other $boxes {
+                    lassign $other a0 b0 a1 b1
+                    if {$a1 > $x0 && $a0 < $x1 && $b1 > $y0 && $b0 < $y1
+                        && ($net ne $own || !($a1 >= $p0 && $a0 <= $p1 && $b1 >= $q0 && $b0 <= $q1))} {
+                        set found 1
+                    }
+                }
+            }
+        }
+        odb::delete_dbWirePathShape $shape
+        odb::delete_dbWirePath $path
+        odb::delete_dbWirePathItr $paths
+        if {$found} {
+            return [$net getName]
+        }
+    }
+    return ""
+}
+set restored 0
+foreach entry $removed {
+    lassign $entry name x y via_name
+    if {[dict exists $readded [list $x $y]]} {
+        continue
+    }
+    set net [$block findNet $name]
+    if {[$net getWire] eq "NULL"} {
+        continue
+    }
+    set on_pin 0
+    foreach iterm [$net getITerms] {
+        set box [$iterm getBBox]
+        if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+            set on_pin 1
+        }
+    }
+    if {!$on_pin} {
+        continue
+    }
+    set via [[ord::get_db_tech] findVia $via_name]
+    foreach box [$via getBoxes] {
+        if {[$box getTechLayer] eq $met1} {
+            set x0 [$box xMin]
+            set y0 [$box yMin]
+            set x1 [$box xMax]
+            set y1 [$box yMax]
+        }
+    }
+    if {$x1 - $x0 >= $y1 - $y0} {
+        set grow [expr {max(0, (int(ceil($met1_area / double($y1 - $y0))) - ($x1 - $x0) + 1) / 2)}]
+        set grow [expr {($grow + 4) / 5 * 5}]
+        lassign [list [expr {$x0 - $grow}] [expr {$x1 + $grow}]] x0 x1
+    } else {
+        set grow [expr {max(0, (int(ceil($met1_area / double($x1 - $x0))) - ($y1 - $y0) + 1) / 2)}]
+        set grow [expr {($grow + 4) / 5 * 5}]
+        lassign [list [expr {$y0 - $grow}] [expr {$y1 + $grow}]] y0 y1
+    }
+    set clash [met1_clash $net [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]]
+    if {$clash ne ""} {
+        error "the via at ($x, $y) on $name can't go back: met1 of $clash within spacing"
+    }
+    set encoder [odb::new_dbWireEncoder]
+    $encoder append [$net getWire]
+    $encoder newPath $li1 ROUTED
+    $encoder addPoint $x $y
+    $encoder addTechVia $via
+    $encoder addRect $x0 $y0 $x1 $y1
+    $encoder end
+    odb::delete_dbWireEncoder $encoder
+    puts "ECO A1: via $x $y $via_name put back on $name"
+    incr restored
+}
+progress "$restored dropped vias put back"
+
 # Check antennas
 # A repair would add diodes, so a violation is reported here and mended by a spare diode in the patch.
 set antennas [check_antennas -report_file $results/reports/eco_a1_antennas.rpt]
