@@ -289,3 +289,46 @@ the test or run that covers it. Bench runs are selected with ``+test=NAME``.
        keep a cell more than 50 um away: the two clocks before their trees, ``scan_en`` (eight buffers) and
        ``test_mode`` (134 um)
      - Integration notes, section Port drive and load; ``runs/handoff.rst``
+   * - H10
+     - The first ``capture`` constraints cut ``scan_en``'s pairing across clocks with false paths, which left the
+       crossings into the other domain's scan enable pins unbounded (the continuous integration's early sign-off
+       run failed ``constrained``). A bound of one core period cannot hold that pairing, whose launch is already
+       13.5 ns after the edge
+     - serious
+     - ``scan_en`` changes only while both clocks are low, as the resets do, and is bounded to 11.2 ns from its pin
+       to every scan enable pin with no hold check
+     - ``signoff run --early`` with the three modes; sign-off ``constrained``, ``sdc`` and ``slack`` on the 1.1
+       final
+   * - H11
+     - ``ctrl_clk`` ran from its pin to two tree roots 300 um and 1 mm away, so the chip's clock driver saw
+       233.8 fF (1.05 ns at ss from a ``buf_4``)
+     - moderate
+     - A ``clkbuf_16`` beside the pin drives the control clock tree. The tree builder moves the driver of the net
+       it is given to the tree's root, so the buffer is put back after it
+     - Integration notes, section Port drive and load (10.4 fF, 0.11 ns on the final of 1a1d40f)
+   * - H12
+     - The spare flip-flops took ``scan_en`` from its port net, 74.9 fF behind the pin
+     - minor
+     - The spare flip-flops hang on the port buffer's output, as every scan flip-flop does
+     - Integration notes, section Port drive and load (9.6 fF)
+   * - H13
+     - A repair buffer stood 106.2 um from every spare cell, in an empty corner that the spare grid over the logic
+       did not reach
+     - moderate
+     - The spare stage first covers the free core area on a quarter-reach grid
+     - ``scripts/check_spares.tcl`` on the 1.1 final (farthest logic cell 87.9 um)
+   * - H14
+     - The electrical step's own reroute and antenna repair left violators that it had not judged: a net at 1.51 to
+       1.55 ns against 1.5 ns, and an SRAM address pin at 0.623 ns against 0.5 ns
+     - serious
+     - The step judges at 95% of each limit, SRAM inputs included, and runs a second time on the first step's
+       extracted wires
+     - Sign-off ``electrical`` on the 1.1 final; SRAM slew table of ``runs/paths_a0.rpt``
+   * - H15
+     - The A1 ECO stopped on unchanged nets whose li1 guide lay beside the next met1 guide (DRT-0218), and its
+       reroute of a tie net dropped an A0 via whose li1 pad reached 5 nm past the pin, which failed the XOR below
+       mcon. ``make eco-a1 -o`` could keep an A1 layout built from an older A0 final
+     - serious
+     - Lone li1 guides are joined to met1 in their gcell, a dropped via on a kept pin is put back with a met1 pad,
+       and the A1 stage hash covers the A0 database
+     - ``make eco-a1`` and ``make a1-xor`` on the 1.1 final; sign-off of A1

@@ -403,7 +403,7 @@ Liberty (100 C, 1.60 V) with a sharp input edge, as the constraints apply it, co
      - table below
      - A ``buf_4`` into the pin's capacitance plus the 10 fF of wire, rising edge (the slower one)
 
-.. list-table:: Input pins (final database of the flow of 7f5e590, own extraction at ss with the sign-off rules)
+.. list-table:: Input pins (final database of the flow of 1a1d40f, own extraction at ss with the sign-off rules)
    :header-rows: 1
 
    * - Pins
@@ -422,29 +422,29 @@ Liberty (100 C, 1.60 V) with a sharp input edge, as the constraints apply it, co
      - 4.3
      - 0.09
    * - ``ctrl_rst_n``
-     - 5.2
+     - 5.3
      - 0.09
    * - ``scan_in``
-     - 8.1
+     - 8.2
      - 0.10
    * - ``scan_en``
-     - 74.9
-     - 0.38
+     - 9.6
+     - 0.11
    * - ``test_mode``
-     - 18.9
+     - 18.2
      - 0.14
    * - ``core_clk``
      - 44.2
      - 0.25
    * - ``ctrl_clk``
-     - 233.8
-     - 1.05
+     - 10.4
+     - 0.11
 
-The capacitance is the largest of the group, pin and wire of the block's own, and the slew is taken at the pins that the port drives, with the
-10 fF of your wire added. Every data input has its buffer at the pin. ``scan_en`` also drives a buffer of its tree
-and two hold buffers in front of spare flip-flops, and ``ctrl_clk`` drives the roots of its tree about 300 um and 1 mm from the pin,
-which the release's open items list. The Liberty views give every pin's figure for the final layout, and a slew for
-it follows from the same ``buf_4`` arc.
+The capacitance is the largest of the group, pin and wire of the block's own, and the slew is taken at the pins
+that the port drives, with the 10 fF of your wire added. Every data input has its buffer at the pin, and
+``ctrl_clk`` a ``clkbuf_16``. ``core_clk`` drives the first cell of its clock trunk, within 50 um of the pin,
+and ``test_mode`` a buffer 134 um from its pin. The Liberty views give every pin's figure for the final layout, and a
+slew for it follows from the same ``buf_4`` arc.
 
 Power
 =====

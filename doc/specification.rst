@@ -605,7 +605,8 @@ which leaves about 4.7 ns for the wire to the capture registers, their setup and
 This figure is an estimate, because the macros have a typical-corner timing model only.
 
 ``ctrl_clk`` has a local tree in the northwest, over the register block, built by the tree builder with clusters
-of up to 24 registers within 100 um. The builder clusters no registers on a gated net of few sinks: the 51
+of up to 24 registers within 100 um. A ``clkbuf_16`` beside the pin drives the tree, so the chip's clock driver
+sees one buffer input and a few um of wire. The builder clusters no registers on a gated net of few sinks: the 51
 registers behind ``u_regs/access_clk`` lie over 306 x 810 um, and two of its leaves spanned 868 and 619 um and
 gave 289 ps at tt. A control leaf whose registers span more than 220 um of width and height together is therefore
 halved like a core leaf group, and each further part gets a copy of the leaf buffer fed from the same net, so
@@ -723,8 +724,11 @@ cells themselves), without taps, fillers and macros; tie cells count in neither 
 measures both on the final database and fails outside the range. They are inserted after global placement with
 tied inputs and are never sized or moved. The spare stage sizes its grid from ``SPARE_SHARE``, a share of the
 placed cell area, which is above the final share because the tree, the repairs and the diodes come later: 4.9
-gave 451 clusters and a final share of 4.53% of 776,428 um2 (commit ad341de), and 4.7 gives 414 clusters
-(32,286 um2).
+gave 451 clusters and a final share of 4.53% of 776,428 um2 (commit ad341de), and 4.7 gives 420 clusters
+(32,751 um2) and a final share of 4.13% (flow of 1a1d40f). The stage first lines every macro halo, the pins and
+the clock tree nodes with clusters, then covers the free core area on a grid of a quarter of the reach, so that a
+repair buffer placed where no logic stood at global placement still has a spare cell within reach, and spreads
+the rest over the logic.
 
 .. list-table::
    :header-rows: 1

@@ -6,8 +6,8 @@ Liberty's slew range, north pins one track apart, no capture mode, port buffers 
 margins of the repair after routing. The RTL is that of 41be5a7. A0 was rebuilt from synthesis on a fresh build
 folder (8 threads), and A1 derived again from the new A0 final. Design review rows H1 to H9 list the findings.
 
-This record covers the flow runs of this pass. The whole sign-off runs of the new layouts and the release runs are
-not part of it yet: no ``signoff run`` has judged a 1.1 final database whole.
+This record covers the flow runs of this pass and the whole sign-off runs of the last 1.1 final (section Final
+database of the flow of 1a1d40f). The release runs are not part of it yet.
 
 SRAM input slew
 ---------------
@@ -209,3 +209,48 @@ violations in the flow's check (258 s). ``make a1-xor``: PASS, every layer below
 paths-a1`` gives the A0 figures: +0.262 ns setup, +0.111 ns hold in every mode, no SRAM input over 0.5 ns.
 
 The picture of the 1.1 final is ``final_1.1.png``; the README keeps release 1.0's, which is signed off.
+
+Corrections after the final of 7f5e590
+--------------------------------------
+
+The final of 7f5e590 left three misses, and the continuous integration's early sign-off run failed the capture
+constraints (section Capture mode). Each is fixed at its cause:
+
+- ``ctrl_clk`` ran from its pin to two tree roots 300 um and 1 mm away (233.8 fF). The tree stage puts a
+  ``clkbuf_16`` beside the pin and builds the tree from its output. The tree builder moves the driver of each net
+  that it is given to the root of its tree, 1.3 mm into the core on the first try, so the buffer is put back beside
+  the pin after the builder. The tree stage's hold repair then inserted 124 buffers (94 before).
+- ``scan_en``'s port net fed spare flip-flops directly (74.9 fF). The spare stage connects them to the port
+  buffer's output, as every scan flip-flop is.
+- ``wire12562`` stood 106.2 um from every spare cell, in the empty corner west of the north macro row. The spare
+  stage now covers the free core area on a quarter-reach grid before the grid over the logic: 143 of 420 clusters
+  (426 before), 4.90% of the placed cell area.
+- ``wire17467`` ended at 1.51 to 1.55 ns after the electrical step rerouted its net. The step now judges at 95%
+  of the 1.5 ns limit.
+
+The first final with these fixes (flow of 8f4d5bf) showed that the electrical step's own reroute can break a limit
+again: the router moved the net of ``u_hist_s2_b`` addr0[6] while it rerouted a neighbour, and the antenna repair
+then put 11 diodes on it, so the pin came out at 0.623 ns against 0.5 ns. The step's lower design limit does not
+reach the SRAM pins, whose limit comes from the Liberty copy. The step now judges SRAM inputs at 95% of 0.5 ns as
+well, and a second electrical step runs on the first one's extracted wires (stages ``5_9_extract`` and
+``5_10_electrical``). On that final it upsized ``macro_driver_143`` to ``buf_4`` and added one diode::
+
+    Electrical: step 1, 1 drivers of violators, 1 upsized
+    Electrical: macro_driver_143 now sky130_fd_sc_hd__buf_4
+
+The A1 ECO on the final of 8f4d5bf stopped in detailed routing on two nets that the patch leaves alone::
+
+    [ERROR DRT-0218] Guide is not connected to design for net net9900
+    [ERROR DRT-0218] Guide is not connected to design for net net11623
+
+The router joins guides of two layers only where they share a gcell, and ``net9900`` kept an li1 guide at
+``place9899/A`` beside, not under, the next met1 guide. ``flow/eco_a1.tcl`` now gives each li1 guide that no met1
+guide overlaps a met1 guide over the same box (21,702 on the final of 1a1d40f), and the ECO routed to 0 markers.
+The route then broke the met1 side area ratio on the flag net at the interrupt AND's input (565 and 553 against 400
+on the two finals). A spare diode from the next cluster, 130 um away, did not mend it. The patch of change 2 now
+gives the AND's own cluster diode to the flag net, and the interrupt net the farther one: 0 antenna violations, 26
+spare cells for change 1 and 23 for change 2.
+
+``make eco-a1`` had taken an A1 layout built from an older A0 final as current when make was told to take the A0
+files as they are (``-o``, as ``make signoff`` does). The A1 ECO's stage hash now covers the A0 database.
+
