@@ -78,3 +78,8 @@ release 1.0 rebuilt,db5eabf,final of a clean clone (8 threads; make paths on it 
 bench lists a0,818967f (working tree on a0cb65d),signoff run --only lock design bench coverage mutants (A0),,,,,,,"PASS: bench 16/16, mutants 29/30 and 20/20 (17 survives; proved equivalent by tb/formal/height.sby), lines 100% branches 98.9%; 7,102 s at 4 jobs"
 bench lists a1,818967f (working tree on 34855a7),signoff run --only lock design bench coverage mutants (A1),,,,,,,"PASS: 17 tests in 12 runs; mutants 29/30 and 20/20; lines 100% (791/791) branches 98.905%; register block line 280 covered; 6,645 s"
 bench lists a1 c2,818967f (working tree on 7f5e590),signoff run --only lock design bench (change 2 alone),,,,,,,"PASS: bench 16/16, 17 tests in 12 runs, 2,230 s; coverage and mutants not run"
+capture early 3b534ff,3b534ff,signoff run --early (three modes) on 3_3_scan.odb,,,,,,,"PASS exceptions, sdc, constrained: scan_en bounded to 11.2 ns like the resets; the false-path form failed constrained in CI, a 38.8 ns bound failed sdc (at most 11.2)"
+1.1 final of 8f4d5bf,8f4d5bf,final (own extraction; make paths-a0),0.258,,0.115,0,0,,"ctrl_clk pin buffer, scan_en spares on the port buffer, spare cover of the free area (spares 4.13%, farthest 87.9 um); u_hist_s2_b addr0[6] 0.623 ns after the electrical step's reroute (11 diodes); A1 ECO stopped with DRT-0218 on net9900 and net11623"
+a1 c2 coverage and mutants,8f4d5bf,signoff run --only lock design bench coverage mutants (change 2 alone),,,,,,,"PASS: bench 16/16, lines 100% (790/790), branches 98.897%, mutants 29/30 and 20/20 (17 survives, proved equivalent); 7,489 s at 4 jobs"
+1.1 final of 1a1d40f,1a1d40f,final (own extraction; make paths),0.258,,0.115,0,0,,"second electrical step upsized macro_driver_143; SRAM inputs 88 over 0.3 ns, 0 over 0.5 ns (worst 0.462); no slew, capacitance or fanout violator; capture setup 2.625; spares 4.13%"
+1.1 a1 eco,0a9343c,A1 ECO on the final of 1a1d40f (make eco-a1),,,,,0,,"26 and 23 spare cells; 21,702 lone li1 guides joined; 2 dropped vias put back; 0 router markers; 0 antenna violations; XOR below mcon PASS in a trial (build/pde_a1_try)"

@@ -73,6 +73,15 @@ from = ["core_rst_n", "ctrl_rst_n"]
 modes = ["func"]
 reason = "each reset is asserted asynchronously and released through the two-stage reset_sync of its own domain"
 
+# Raw resets in capture
+# test_mode bypasses both reset synchronizers, so in capture each raw reset reaches its own reset net, the other
+# domain's alive synchronizer and the enables of eight clock gates directly.
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "ctrl_rst_n"]
+modes = ["capture"]
+reason = "with test_mode high the reset synchronizers are bypassed; the tester changes a reset only while both clocks are low, at least 11.2 ns before the next rising edge at the clock pins, and the capture constraints bound these paths to 11.2 ns"
+
 # Reset levels into the other domain
 [[crossing]]
 scheme = "synchroniser"
