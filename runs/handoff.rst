@@ -254,3 +254,59 @@ spare cells for change 1 and 23 for change 2.
 ``make eco-a1`` had taken an A1 layout built from an older A0 final as current when make was told to take the A0
 files as they are (``-o``, as ``make signoff`` does). The A1 ECO's stage hash now covers the A0 database.
 
+Final database of the flow of 1a1d40f
+-------------------------------------
+
+``make finish`` from the spare stage (8 threads), then ``make signoff`` on a working tree equal to 1a1d40f
+(started 19:52). The project's own figures first (``make paths`` at f06dd61, ``scripts/check_spares.tcl``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.1 final (7f5e590)
+     - 1.1 final (1a1d40f)
+   * - Worst setup at ss (``func``)
+     - +0.262 ns
+     - +0.258 ns
+   * - Worst hold at ff (every mode)
+     - +0.111 ns
+     - +0.115 ns
+   * - SRAM inputs over 0.3 ns and over 0.5 ns at ss, worst
+     - 83, 0, 0.455 ns
+     - 88, 0, 0.462 ns
+   * - Slew, capacitance or fanout over the limit at ss (own extraction)
+     - 1 driver
+     - 0
+   * - Spare cells, farthest logic cell
+     - 4.18%, 106.2 um (fails)
+     - 4.13%, 87.9 um
+   * - ``ctrl_clk`` and ``scan_en`` at the pin (block's own)
+     - 233.8 fF, 74.9 fF
+     - 10.4 fF, 9.6 fF
+
+The sign-off run (``signoff run signoff/pde.toml --record``) failed two checks::
+
+    FAIL  crossings    10 of 11 items passed, 6742 s
+            fail unlisted/capture: 502 crossings with no [[crossing]] entry: core_rst_n (asynchronous) to
+            u_regs.u_core_alive_sync.stage1 (ctrl_clk), core_rst_n (asynchronous) to u_vi.vi_valid (core_clk), ...
+    FAIL  clocks       23 of 24 items passed, 6894 s
+            fail port_skew/func/ss_100C_1v60/ctrl_clk: 0.70454 ns (at most 0.6), u_regs/reg_rdata[29]$_DFFE_PN0P_/CLK
+            at 1.426, mean 2.131; 78 of 139 port registers over
+
+With ``test_mode`` high the reset synchronizers are bypassed, so in capture the raw resets reach the other
+domain's alive synchronizer and eight clock-gate enables. Both configurations now give them an entry of scheme
+``other`` for ``capture`` alone (44a7767), and ``signoff run --only crossings`` on the same final passed, 12 of 12.
+
+The port skew comes from the pin buffer of ``ctrl_clk``. Built from the buffer's output net, the control tree
+got no delay buffers (two before), and the ungated port registers of the register block arrive 0.7 ns before the
+mean of the port registers. The fix puts the tree back on the port net and buffers the pin once the tree is
+built, so that every sink gets the same added delay. It has not run yet.
+
+Every other check that finished passed: lock, design, size, structure, equiv (6 of 6), coverage, placement,
+antenna, bench (16 of 16), lvs (11 of 11), parasitics, electrical (28 of 28), corners, slack (66 of 66, three
+modes), grid, drc, rtl, macros, exceptions, sdc, constrained, gatesim (24 of 24), routing and mutants. power,
+ir, levels, goals, faults and record, the own checks of ``make signoff`` and its A1 part had not finished when the
+session stopped. The A1 layout of 0a9343c (26 and 23 spare cells, 0 markers, 0 antenna violations) was in its own
+sign-off run, which had passed lock, design, size, structure, equiv and frozen, and had not finished either.
+
