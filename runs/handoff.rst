@@ -208,7 +208,7 @@ A1 on this final
 violations in the flow's check (258 s). ``make a1-xor``: PASS, every layer below mcon matches (187 s). ``make
 paths-a1`` gives the A0 figures: +0.262 ns setup, +0.111 ns hold in every mode, no SRAM input over 0.5 ns.
 
-The picture of the 1.1 final is ``final_1.1.png``; the README keeps release 1.0's, which is signed off.
+The picture of the last 1.1 final (flow of 1a1d40f) is ``final_1.1.png``; the README keeps release 1.0's, which is signed off.
 
 Corrections after the final of 7f5e590
 --------------------------------------

@@ -83,3 +83,6 @@ capture early 3b534ff,3b534ff,signoff run --early (three modes) on 3_3_scan.odb,
 a1 c2 coverage and mutants,8f4d5bf,signoff run --only lock design bench coverage mutants (change 2 alone),,,,,,,"PASS: bench 16/16, lines 100% (790/790), branches 98.897%, mutants 29/30 and 20/20 (17 survives, proved equivalent); 7,489 s at 4 jobs"
 1.1 final of 1a1d40f,1a1d40f,final (own extraction; make paths),0.258,,0.115,0,0,,"second electrical step upsized macro_driver_143; SRAM inputs 88 over 0.3 ns, 0 over 0.5 ns (worst 0.462); no slew, capacitance or fanout violator; capture setup 2.625; spares 4.13%"
 1.1 a1 eco,0a9343c,A1 ECO on the final of 1a1d40f (make eco-a1),,,,,0,,"26 and 23 spare cells; 21,702 lone li1 guides joined; 2 dropped vias put back; 0 router markers; 0 antenna violations; XOR below mcon PASS in a trial (build/pde_a1_try)"
+1.1 signoff a0 (stopped),1a1d40f,make signoff (signoff run --record) on the final of 1a1d40f,0.258,,0.115,,0,,"FAIL clocks (ctrl_clk port skew 0.705 ns, at most 0.6) and crossings (raw resets in capture unlisted); 24 other finished checks pass (slack 66/66, electrical, lvs, drc, antenna, routing, gatesim, mutants); power, ir, levels, goals, faults, record and own checks not reached at the session's stop; setup and hold figures are the flow's own"
+1.1 crossings a0,44a7767,signoff run --only crossings on the final of 1a1d40f,,,,,,,PASS 12/12 with the capture entry for the raw resets
+1.1 signoff a1 (stopped),0a9343c,make signoff-a1 on the A1 layout of 0a9343c,,,,,,,"passed lock, design, size, structure, equiv 6/6, frozen 9/9 before the session's stop; the rest not reached"
