@@ -1,7 +1,7 @@
 # Continuous integration
 
 CI_OUT = $(RESULTS)/ci
-SIGNOFF_JOBS ?= 8
+CI_JOBS ?= 8
 
 .PHONY: ci ci-sources ci-early
 
@@ -12,7 +12,7 @@ ci: ci-sources ci-flow
 # Check the lock, design, bench, coverage and mutants on the RTL
 ci-sources:
 	@mkdir -p $(CI_OUT)
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/sources -j $(SIGNOFF_JOBS)
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/sources -j $(CI_JOBS)
 
 # Check the constraints and taps on the database that the flow placed
 ci-early: $(RESULTS)/3_3_scan.odb

@@ -384,25 +384,11 @@ foreach net $tree_nets {
 }
 detailed_placement
 
-# Buffer the control clock at its pin
-# Left to the tree builder, the port net ran to two roots 300 um and 1 mm from the northwest pin (the first 1.1
-# final), and the chip's clock driver saw 234 fF of the block's wire: 1.05 ns of slew at ss from the buf_4 that the
-# constraints give it. A clkbuf_16 beside the pin now takes every sink of the port net, and the tree is built
-# from its output.
+# Build the control clock tree with the tree builder, from the port
 set ctrl_port_net [$block findNet ctrl_clk]
-set ctrl_root_net [add_net clock_ctrl_root]
-foreach iterm [$ctrl_port_net getITerms] {
-    $iterm disconnect
-    $iterm connect $ctrl_root_net
-}
-set ctrl_pin_point [free_point {*}[centre [[lindex [[$block findBTerm ctrl_clk] getBPins] 0] getBBox]]]
-set ctrl_port_buffer [add_cell clock_ctrl_port_buffer [$db findMaster sky130_fd_sc_hd__clkbuf_16] \
-    {*}$ctrl_pin_point $ctrl_port_net $ctrl_root_net]
-
-# Build the control clock tree with the tree builder
-set ctrl_nets [list [$ctrl_root_net getName]]
+set ctrl_nets [list [$ctrl_port_net getName]]
 foreach inst [$block getInsts] {
-    if {[string match sky130_fd_sc_hd__sdlclkp_* [[$inst getMaster] getName]] && [[$inst findITerm CLK] getNet] eq $ctrl_root_net} {
+    if {[string match sky130_fd_sc_hd__sdlclkp_* [[$inst getMaster] getName]] && [[$inst findITerm CLK] getNet] eq $ctrl_port_net} {
         lappend ctrl_nets [[[$inst findITerm GCLK] getNet] getName]
     }
 }
@@ -411,10 +397,22 @@ clock_tree_synthesis -clk_nets [join $ctrl_nets " "] \
     -root_buf sky130_fd_sc_hd__clkbuf_16 -sink_clustering_enable -apply_ndr none \
     -sink_clustering_size $::env(CTS_LEAF_SIZE) -sink_clustering_max_diameter 100
 
-# Put the pin buffer back beside its pin
-# The tree builder moves the driver of each net that it is given to the root of its tree, which took this one
-# 1.3 mm into the core.
-move_cell $ctrl_port_buffer {*}$ctrl_pin_point
+# Buffer the control clock at its pin, after the tree is built
+# Left to the tree builder, the port net ran to two roots 300 um and 1 mm from the northwest pin (the first 1.1
+# final), and the chip's clock driver saw 234 fF of the block's wire: 1.05 ns of slew at ss from the buf_4 that the
+# constraints give it. A clkbuf_16 beside the pin now takes every load of the port net once the tree stands. Put
+# in before the tree builder (final of 1a1d40f), it left the builder a net that starts inside the block, and the
+# tree built from that net got no balancing buffers: the control port registers spread 0.705 ns around their mean
+# at ss, against 0.6 ns. The pin buffer adds the same delay ahead of every control sink, so it leaves the skew as
+# the builder made it.
+set ctrl_root_net [add_net clock_ctrl_root]
+foreach iterm [$ctrl_port_net getITerms] {
+    $iterm disconnect
+    $iterm connect $ctrl_root_net
+}
+set ctrl_pin_point [free_point {*}[centre [[lindex [[$block findBTerm ctrl_clk] getBPins] 0] getBBox]]]
+set ctrl_port_buffer [add_cell clock_ctrl_port_buffer [$db findMaster sky130_fd_sc_hd__clkbuf_16] \
+    {*}$ctrl_pin_point $ctrl_port_net $ctrl_root_net]
 
 # Split the control clock's wide leaves
 # The tree builder clusters no registers on a gated net of few sinks: behind u_regs/access_clk (51 registers over
