@@ -332,3 +332,12 @@ the test or run that covers it. Bench runs are selected with ``+test=NAME``.
      - Lone li1 guides are joined to met1 in their gcell, a dropped via on a kept pin is put back with a met1 pad,
        and the A1 stage hash covers the A0 database
      - ``make eco-a1`` and ``make a1-xor`` on the 1.1 final; sign-off of A1
+   * - H16
+     - With the pin buffer in place before the tree builder, the control clock tree was built from the buffer's
+       output net and got no balancing buffers: on the final of 1a1d40f the 139 ``ctrl_clk`` port registers spread
+       0.705 ns around their mean at ss (``reg_rdata[29]`` at 1.426 ns against a mean of 2.131 ns), against 0.6 ns
+       (sign-off ``clocks``, ``port_skew/func/ss_100C_1v60/ctrl_clk``)
+     - moderate
+     - The tree builder builds the control tree from the port, as in release 1.0, and the pin buffer is put in at
+       the pin after it, so it adds the same delay ahead of every control sink
+     - Sign-off ``clocks`` on the final of c520cf0 (``runs/handoff.rst``)
