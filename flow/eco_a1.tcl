@@ -1043,14 +1043,15 @@ foreach net [$block getNets] {
     if {![dict exists $dirty $name]} {
         lappend moved $name
     }
+    # Each entry is a list, so that a name with escaped brackets (u_regs/gain1\[5\]) keeps its backslashes
     foreach via $after {
         if {$via ni $before} {
-            lappend added "$name $via"
+            lappend added [list $name {*}$via]
         }
     }
     foreach via $before {
         if {$via ni $after} {
-            lappend removed "$name $via"
+            lappend removed [list $name {*}$via]
         }
     }
 }
@@ -1154,6 +1155,9 @@ foreach entry $removed {
         continue
     }
     set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        error "the net $name of a dropped via is not in the database"
+    }
     if {[$net getWire] eq "NULL"} {
         continue
     }
