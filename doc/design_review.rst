@@ -305,7 +305,7 @@ the test or run that covers it. Bench runs are selected with ``+test=NAME``.
      - moderate
      - A ``clkbuf_16`` beside the pin drives the control clock tree. The tree builder moves the driver of the net
        it is given to the tree's root, so the buffer is put back after it
-     - Integration notes, section Port drive and load (10.4 fF, 0.11 ns on the final of 1a1d40f)
+     - Integration notes, section Port drive and load (10.4 fF, 0.11 ns on the finals of 1a1d40f and f5c9aa1)
    * - H12
      - The spare flip-flops took ``scan_en`` from its port net, 74.9 fF behind the pin
      - minor

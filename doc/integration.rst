@@ -403,7 +403,7 @@ Liberty (100 C, 1.60 V) with a sharp input edge, as the constraints apply it, co
      - table below
      - A ``buf_4`` into the pin's capacitance plus the 10 fF of wire, rising edge (the slower one)
 
-.. list-table:: Input pins (final database of the flow of 1a1d40f, own extraction at ss with the sign-off rules)
+.. list-table:: Input pins (final database of the flow of 1a1d40f, own extraction at ss with the sign-off rules; ``ctrl_clk``, ``scan_en``, ``test_mode`` and ``core_clk`` measured again on the final of f5c9aa1, within 0.1 fF)
    :header-rows: 1
 
    * - Pins

@@ -86,3 +86,7 @@ a1 c2 coverage and mutants,8f4d5bf,signoff run --only lock design bench coverage
 1.1 signoff a0 (stopped),1a1d40f,make signoff (signoff run --record) on the final of 1a1d40f,0.258,,0.115,,0,,"FAIL clocks (ctrl_clk port skew 0.705 ns, at most 0.6) and crossings (raw resets in capture unlisted); 24 other finished checks pass (slack 66/66, electrical, lvs, drc, antenna, routing, gatesim, mutants); power, ir, levels, goals, faults, record and own checks not reached at the session's stop; setup and hold figures are the flow's own"
 1.1 crossings a0,44a7767,signoff run --only crossings on the final of 1a1d40f,,,,,,,PASS 12/12 with the capture entry for the raw resets
 1.1 signoff a1 (stopped),0a9343c,make signoff-a1 on the A1 layout of 0a9343c,,,,,,,"passed lock, design, size, structure, equiv 6/6, frozen 9/9 before the session's stop; the rest not reached"
+1.1 clean clone,f5c9aa1,make signoff from a clean clone (A0 flow and own A0 checks; sign-off runs stopped),0.267,,0.122,,,793925,"A0 flow 12,960 s (23:06 to 02:42; route 4,188 s); fast-forwarded to c520cf0 (pending emptied) before the checks; clock-check 3.783/0.548 ns, scan-flush, reset-x, floorplan (46.28%), spares (4.13%, farthest 87.9 um) pass; A0 signoff run stopped by hand after 11 s; A1 ECO stopped on invalid command name NULL (mended in 8d51297)"
+1.1 a1 eco,8d51297,make eco-a1 on the A0 final of f5c9aa1,,,,,0,,"26 and 23 spare cells; 0 router markers; 5 dropped vias put back; 0 antenna violations; make a1-xor PASS (358 s); clock-check, scan-flush and reset-x on A1 pass"
+1.1 paths,8d51297,final (own extraction; make paths),0.267,,0.122,,,,"A0 and A1: func setup +0.267, capture +2.878, hold +0.122 in every mode; SRAM inputs 85 over 0.3 ns, 0 over 0.5 ns (worst 0.462); R7 quantizer +6.58 (A0), +2.76 (A1); ctrl_clk port registers 0.514 ns around their mean (own script)"
+1.1 signoff a1 --only (stopped),8d51297,"signoff run signoff/pde_a1.toml --only (all but bench, coverage, mutants) on the A1 layout",,,,,,,"lock, design, size, structure, equiv 6/6 and frozen 9/9 passed; stopped by hand at 03:33 after 30 min, because the two runs side by side waited on each other's memory and the A0 run had started no layout tool for 45 min"
