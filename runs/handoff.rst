@@ -310,3 +310,140 @@ ir, levels, goals, faults and record, the own checks of ``make signoff`` and its
 session stopped. The A1 layout of 0a9343c (26 and 23 spare cells, 0 markers, 0 antenna violations) was in its own
 sign-off run, which had passed lock, design, size, structure, equiv and frozen, and had not finished either.
 
+
+Final database of the flow of f5c9aa1
+-------------------------------------
+
+The control clock tree is built from the port again, and the pin buffer goes in once the tree stands
+(``flow/cts.tcl``). ``make signoff`` now judges A0 and builds and judges A1 side by side, since A1 needs only the
+A0 final. It ran in one call in a clean clone of f5c9aa1 on a fresh machine (8 threads), from 23:06:24; before its
+checks began the clone was fast-forwarded to c520cf0, which only empties ``signoff/pending``, since a pending row
+under which nothing fails fails the run. The A0 flow took 12,960 s to the final GDS, against 6,393 s for release 1.0's clean
+clone on the machine of that session: detailed routing took 4,188 s here (2,087 s for the flow of 7f5e590) and the
+first repair round 2,979 s.
+
+Control clock port registers at ss (own script on the 4_cts estimate and on the final with the sign-off rules; 139
+registers, as sign-off counts):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - Mean arrival
+     - Earliest, latest
+     - Spread around the mean
+   * - Final of 1a1d40f (sign-off ``clocks``)
+     - 2.131 ns
+     - 1.426 ns, not printed
+     - 0.705 ns (fails 0.6 ns)
+   * - 4_cts of f5c9aa1 (placement estimate)
+     - 2.606 ns
+     - 2.358 ns, 3.096 ns
+     - 0.490 ns
+   * - Final of f5c9aa1 (own extraction)
+     - 2.360 ns
+     - 2.125 ns, 2.874 ns
+     - 0.514 ns
+
+The early group is the ungated registers of the register block, the late one those behind its clock gates
+(``cv_wdata``, ``access_addr``); the tree builder balances neither against the other.
+
+Own checks of the clean clone's ``make signoff`` on the A0 final (``build/pde/signoff_summary.txt``)::
+
+    clock-check     pass     98 s
+    scan-flush      pass    722 s
+    reset-x         pass     17 s
+    floorplan       pass     37 s
+    spares          pass     21 s
+
+    check_clock: insertion 3.783 ns (limit 4.0 ns) pass
+    check_clock: skew      0.548 ns (limit 0.6 ns) pass
+    ok   starting utilization 46.28% with macros counted
+    ok   spare cells 32788 um2, 4.13% of 793925 um2 of cells (4.0% to 4.5% wanted)
+    ok   87940 logic cells, farthest 87.9 um from a spare cell (u_conv_ref/_25838_), 0 beyond 100 um
+
+Its A0 sign-off run was stopped by hand after 11 s, because a whole run in each lane would have ended after this
+session's stop; the checks that depend on the layout ran instead as ``--only`` runs (below). Its A1 lane stopped
+at once: the ECO's put-back of dropped vias looked up each net by a name that had lost its escapes
+(``u_regs/gain1[5]`` for ``u_regs/gain1\[5\]``) and stopped on ``invalid command name "NULL"``. 8d51297 keeps
+the names as list elements, and stops with the net's name if one is not found.
+
+``make eco-a1`` of 8d51297 on the same A0 final: 26 spare cells for change 1 and 23 for change 2, 0 router markers,
+0 antenna violations, 5 dropped A0 vias put back (one more unchanged net, ``u_regs/gain1\[5\]``, was rerouted).
+``make a1-xor``: PASS (358 s). ``clock-check``, ``scan-flush`` and ``reset-x`` on A1 passed (clock 3.783 ns,
+0.548 ns).
+
+``make paths`` (8 threads for extraction, ``runs/paths_a0.rpt`` and ``runs/paths_a1.rpt``), own extraction with
+the sign-off rules:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Final of 1a1d40f
+     - A0 of f5c9aa1
+     - A1 of 8d51297
+   * - Worst setup at ss, ``func``; ``capture``
+     - +0.258 ns; +2.625 ns
+     - +0.267 ns; +2.878 ns
+     - +0.267 ns; +2.878 ns
+   * - Worst hold at ff, every mode
+     - +0.115 ns
+     - +0.122 ns
+     - +0.122 ns
+   * - SRAM inputs over 0.3 ns and over 0.5 ns at ss, worst
+     - 88, 0, 0.462 ns
+     - 85, 0, 0.462 ns (``u_hist_s2_a`` addr0[6])
+     - 85, 0, 0.462 ns
+   * - Quantizer stage setup at ss (review row R7)
+     - not measured
+     - +6.58 ns
+     - +2.76 ns
+   * - ``ctrl_clk``, ``scan_en``, ``test_mode``, ``core_clk`` at the pin
+     - 10.4, 9.6, 18.2, 44.2 fF
+     - 10.4, 9.6, 18.1, 44.2 fF
+     - as A0
+
+The quantizer figures are an own session on the ss extraction with the ``func`` constraints, worst setup into
+``u_diff/code[*]``; the pin loads ``report_net`` on the same extraction.
+
+Sign-off runs on this final
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+No whole run has judged it. The first ``--only`` run (c4a6677, every check but ``bench``, ``coverage`` and
+``mutants``, whose RTL, bench and lists are unchanged since they passed on both revisions at 818967f) passed lock,
+design, size, structure, equiv (6 of 6) and antenna, and was stopped after 71 minutes: its gate-level and activity
+Verilator builds had compiled for over an hour and held the run's memory, so no other tool started behind them.
+The A1 ``--only`` run beside it passed lock, design, size, structure, equiv (6 of 6) and frozen (9 of 9) and was
+stopped first, at 03:33. A second A0 run took sign-off's layout and timing checks alone (b5257c0, 6 jobs,
+``--record``)::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  placement    4 of 4 items passed, 188 s
+    PASS  grid         7 of 7 items passed, 338 s
+    PASS  crossings    12 of 12 items passed, 432 s
+    PASS  macros       11 of 11 items passed, 509 s
+    PASS  parasitics   3 of 3 items passed, 642 s
+    PASS  electrical   28 of 28 items passed, 750 s
+    PASS  slack        66 of 66 items passed, 766 s
+    PASS  corners      15 of 15 items passed, 768 s
+    PASS  exceptions   3 of 3 items passed, 1019 s
+    PASS  clocks       24 of 24 items passed, 1019 s
+    PASS  sdc          33 of 33 items passed, 1020 s
+    PASS  constrained  26 of 26 items passed, 1032 s
+    PASS  routing      6 of 6 items passed, 1054 s
+    PASS  rtl          7 of 7 items passed, 1185 s
+    PASS  lvs          11 of 11 items passed, 1590 s
+    PASS  drc          3 of 3 items passed, 2732 s
+    N/A   record       11 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PARTIAL pde (not signed off): 17 passed; not applicable: record
+
+Its ``--record`` renewed eleven figures in ``runs/signoff.csv`` (cell area 793,925 um2, setup +0.267 ns, hold
++0.122 ns, 85,330 timed endpoints); ``power_mw`` and ``synth_cells`` there are still release 1.0's, since
+``power`` and ``size`` did not run in it.
+
+``clocks`` passes its port skew item, which failed on the final of 1a1d40f. The worst slacks in sign-off's
+reports: setup +0.267 ns (``func``, ss), hold +0.122 ns (ff, every mode), ``capture`` setup +2.878 ns.
+
+Not run on the 1.1 layouts: ``gatesim``, ``power``, ``ir``, ``levels``, ``goals`` and ``faults`` on A0, and on A1
+everything after ``frozen``; no ``--release`` run.

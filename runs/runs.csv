@@ -90,3 +90,5 @@ a1 c2 coverage and mutants,8f4d5bf,signoff run --only lock design bench coverage
 1.1 a1 eco,8d51297,make eco-a1 on the A0 final of f5c9aa1,,,,,0,,"26 and 23 spare cells; 0 router markers; 5 dropped vias put back; 0 antenna violations; make a1-xor PASS (358 s); clock-check, scan-flush and reset-x on A1 pass"
 1.1 paths,8d51297,final (own extraction; make paths),0.267,,0.122,,,,"A0 and A1: func setup +0.267, capture +2.878, hold +0.122 in every mode; SRAM inputs 85 over 0.3 ns, 0 over 0.5 ns (worst 0.462); R7 quantizer +6.58 (A0), +2.76 (A1); ctrl_clk port registers 0.514 ns around their mean (own script)"
 1.1 signoff a1 --only (stopped),8d51297,"signoff run signoff/pde_a1.toml --only (all but bench, coverage, mutants) on the A1 layout",,,,,,,"lock, design, size, structure, equiv 6/6 and frozen 9/9 passed; stopped by hand at 03:33 after 30 min, because the two runs side by side waited on each other's memory and the A0 run had started no layout tool for 45 min"
+1.1 signoff a0 --only (stopped),c4a6677,"signoff run signoff/pde.toml --only (all but bench, coverage, mutants) on the A0 final of f5c9aa1",,,,,,,"lock, design, size, structure, equiv 6/6 and antenna passed; stopped by hand at 03:54 after 71 min: its gate-level and activity Verilator builds had compiled for over an hour, and no other tool had started behind them"
+1.1 signoff a0 layout checks,b5257c0,"signoff run signoff/pde.toml --only (layout and timing checks) --record on the A0 final of f5c9aa1",0.267,,0.122,,0,793925,"SIGNOFF PARTIAL, 17 of 17 passed: lock placement grid crossings macros parasitics electrical 28/28 slack 66/66 corners exceptions clocks 24/24 (ctrl_clk port skew within 0.6 ns) sdc constrained routing rtl lvs 11/11 drc 3/3; 2,746 s at 6 jobs; 11 figures recorded"
