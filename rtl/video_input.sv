@@ -110,7 +110,9 @@ module video_input (
   // The registered take masks the pending level for one cycle, until the acknowledge toggle has cleared it.
   assign take_allowed = commit_pending & ~commit_take;
   assign stop_take = take_allowed & ((state == STOPPED) | ~held_enable);
-  assign start_take_ok = take_allowed & held_enable & (state == WAIT_SOF);
+  // A stop in the same cycle wins over a start of frame: the frame does not start, so the commit is not taken
+  // here but at the next edge, as a commit to a stopped engine.
+  assign start_take_ok = take_allowed & held_enable & (state == WAIT_SOF) & ~engine_stop;
   assign start_take = start_take_ok & pair & s_ref_tuser;
   assign take = stop_take | start_take;
 
