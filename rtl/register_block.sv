@@ -74,6 +74,7 @@ module register_block (
   logic        curve_refused;
   logic        size_invalid;
 
+  logic        control_ready;
   logic        request_open;
   logic        core_address;
   logic        local_start;
@@ -164,7 +165,16 @@ module register_block (
   );
 
   // Decode the register port
-  assign request_open = reg_req & ~reg_ack & ~access_outstanding;
+  // No request is taken while the control domain is in reset: control_ready falls with the reset and rises at the
+  // first edge after it, so that neither the held set nor the held access loads during the reset.
+  always_ff @(posedge ctrl_clk or negedge ctrl_rst_n) begin
+    if (!ctrl_rst_n)
+      control_ready <= 1'b0;
+    else
+      control_ready <= 1'b1;
+  end
+
+  assign request_open = reg_req & ~reg_ack & ~access_outstanding & control_ready;
   assign core_address = (reg_addr == ADDR_CURVE_DATA) | ((reg_addr >= ADDR_STATUS) & (reg_addr <= ADDR_ENGINE));
   assign local_start = request_open & ~core_address;
   assign core_start = request_open & core_address;
