@@ -10,7 +10,7 @@ gate sum_flag_diode diode_2 {DIODE sum_saturated} u_regs/status[3]$_DFF_PN0_
 
 # Clear on a STATUS write with bit 4 set
 # The strobe is the performed STATUS write that clears bits 0 to 3 in A0, and cv_wdata is the held write data.
-gate sum_clear_n nand2_1 {A @u_regs/_1241_/Y B @u_regs/cv_wdata[4]$_DFF_P_/Q Y sum_clear_n}
+gate sum_clear_n nand2_1 {A @u_regs/_1242_/Y B @u_regs/cv_wdata[4]$_DFF_P_/Q Y sum_clear_n}
 gate sum_hold and2_1 {A sum_saturated B sum_clear_n X sum_hold} u_regs/status[3]$_DFF_PN0_
 
 # Repeat the saturation pulse on its way to the register block
@@ -46,9 +46,9 @@ gate sum_set_diode diode_2 {DIODE sum_set} u_regs/status[3]$_DFF_PN0_
 # bit 4 of the core read data ahead of the curve read select, so the holding register still loads curve data alone
 # on a curve read.
 gate sum_saturated_n inv_1 {A sum_saturated Y sum_saturated_n}
-gate sum_read nor2_1 {A sum_saturated_n B @u_regs/_1228_/Y Y sum_read}
-tap u_regs/_1470_ Y core_read4
-gate sum_read_or or2_1 {A core_read4 B sum_read X @u_regs/_1470_/Y}
+gate sum_read nor2_1 {A sum_saturated_n B @u_regs/_1225_/Y Y sum_read}
+tap u_regs/_1479_ Y core_read4
+gate sum_read_or or2_1 {A core_read4 B sum_read X @u_regs/_1479_/Y}
 
 # Add the enabled flag to the interrupt level
 gate sum_irq and2_1 {A sum_saturated B @u_regs/irq_enable[4]$_DFFE_PN0P_/Q X sum_irq}
