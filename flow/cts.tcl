@@ -674,10 +674,8 @@ set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
 
-# Leave the test ports' own paths to sign-off
-# Both modes hold scan_en and test_mode constant, so sign-off never times a path from these ports. Free in the
-# flow, their input delays now count from the mean clock arrival, and repair would chase paths that do not exist.
-set_false_path -from [get_ports {scan_en test_mode}]
+# Test ports: test_mode cut, scan_en held to the capture bound, its hold left to the eco stage (common.tcl)
+time_test_ports 0
 estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
