@@ -175,8 +175,9 @@ third edge after ``core_rst_n`` rises). A beat is taken whenever its ``tvalid`` 
    * - Any, while ``tready`` is low
      - nothing is taken, no flag
 
-ALIGN_ERR and SIZE_ERR are pulses that set the sticky STATUS bits and add one to ALIGN_COUNT and SIZE_COUNT. ALIGN_ERR
-is checked in every engine state.
+ALIGN_ERR and SIZE_ERR are pulses that set the sticky STATUS bits and add one to ALIGN_COUNT and SIZE_COUNT. Each
+sets its STATUS bit and adds to its count at edge E1 of the beat or pair that causes it, as FRAME_DONE and
+FRAME_COUNT do at E1 of the frame's last pair. ALIGN_ERR is checked in every engine state.
 
 The engine has three states, shown in ENGINE[1:0].
 
@@ -190,7 +191,7 @@ The engine has three states, shown in ENGINE[1:0].
      - discarded without a flag. Entered at core reset and by a commit with enable 0
    * - WAIT_SOF (1)
      - a pair with ``tuser`` starts a frame at (0, 0). Pairs without ``tuser`` are discarded, and SIZE_ERR pulses
-       once for each run of them (once until the next frame starts)
+       once for each run of them (once until the next frame starts or the engine stops)
    * - RUN (2)
      - each pair is the next pixel of the frame, counted against the committed width ``W`` and height ``H``
 
@@ -383,8 +384,9 @@ no effect.
      - RW
      - 0
      - [1:0] state (0 stopped, 1 waiting for start of frame, 2 running a frame), [2] running (stopped state
-       left or pixels still in the transfer function, whose curve reads a curve access must not meet), [15:4] current line ``y`` (all read-only); write 1 to [8] to stop
-       the engine at once (reads 0)
+       left or pixels still in the transfer function, whose curve reads a curve access must not meet), [15:4] current
+       line ``y``, 0 outside RUN (all read-only). A write with [8] set stops the engine at once. Bit 8 reads as
+       ``y[4]``, so a value read from ENGINE must not be written back
 
 CTRL_STATUS.core_in_reset reads 1 while the control domain sees the core domain in reset, and after a control
 reset until it has seen the core's state. The counters and FRAME_COUNT are cleared only by core reset.
@@ -394,7 +396,9 @@ Commit
 
 CONTROL, FRAME_SIZE and GAIN form the working set. A write to COMMIT copies the working set into the held set
 and sends it to the core, and commit_busy reads 1 from that write until the core's acknowledge has returned. The
-working registers can be rewritten at any time without effect on the held set.
+working registers can be rewritten at any time without effect on the held set. The commit crosses as a core access
+does (section Handshake), so the core sees it at most one ``ctrl_clk`` cycle and five ``core_clk`` cycles after
+edge n.
 
 A commit while commit_busy is 1 is refused and sets commit_refused. A commit whose working width is outside 64 to
 1920 or whose height is outside 64 to 2048, or either not a multiple of 8, is refused and sets size_invalid. A
@@ -409,7 +413,7 @@ WAIT_SOF, and the next pair with ``tuser`` starts a frame. The core acknowledges
 A commit with enable 1 made while the engine is running waits for the next start of frame. Without incoming video
 it stays pending, so commit_busy stays 1 and a later commit with enable 0 is refused. To get out, write 1 to
 ENGINE[8]. The engine stops at once and abandons the current frame, exactly as a commit with enable 0 would, and
-the pending commit is then taken because the engine is stopped. commit_busy falls within the acknowledge time of a
+the pending commit is then taken at the next ``core_clk`` edge, because the engine is stopped. commit_busy falls within the acknowledge time of a
 core access, and you can then commit enable 0 and load curves.
 
 Curve access
@@ -451,6 +455,9 @@ Where requests meet
      - The engine stops and the pair is discarded
    * - Commit with enable 1 taken while stopped, and a pair with ``tuser`` in the same cycle
      - The pair is discarded (the engine was still stopped), and the next pair with ``tuser`` starts the frame
+   * - ENGINE[8] and a pair with ``tuser`` in the same cycle
+     - The engine stops and the pair is discarded. A waiting commit is taken at the next edge, and a pair in that
+       cycle is discarded too
    * - STATUS set and a STATUS clear of the same bit in the same core cycle
      - Set wins, and the bit stays 1
    * - Counter increment and a read of the counter in the same core cycle
@@ -494,7 +501,8 @@ Each reset alone
      - Working set to its reset values, CURVE_ADDR 0, CTRL_STATUS flags and commit_busy 0. ``reg_ack`` and
        ``irq`` low. An access in progress is dropped without an acknowledge
      - The held set is kept. The core keeps running with the set it has loaded, and both streams go on. A commit
-       or core access in flight is performed whole or not at all
+       or core access in flight is performed whole or not at all. A commit that the core has not taken by the time
+       it sees the reset (4 ``core_clk`` cycles) is dropped
 
 A reset never changes data that the other domain may be sampling, because crossing data registers have no reset.
 While a domain sees either reset level, it holds the toggles of every crossing at 0. Incoming toggles pass three

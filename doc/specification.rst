@@ -61,7 +61,7 @@ and ``sync_2ff``. Datapath registers have no reset. Only valid bits, counters, s
 Crossing data registers and the flip-flops that drive SRAM pins have no reset, so that a reset never changes a
 value that the other domain or a macro is sampling.
 
-The parameter ``PQ_SEGMENTS`` sets the number of inverse-PQ segments per table. 128 is the built value, and 64
+The parameter ``PQ_SEGMENTS`` sets the number of inverse-PQ segments per table. 64 is the built value, and 128
 and 256 are accepted with the same throughput and latency.
 
 Number formats
@@ -293,7 +293,8 @@ pixels against it, so it knows the last line of a frame without waiting for the 
 At every scale the band filter replicates the edge: neighbour coordinates are clamped into ``[0, Hs-1]`` by
 ``[0, Ws-1]``. The output for centre row ``r`` is made when row ``r+1`` of that scale is complete, so completing
 row 0 makes no output. When the last row ``Hs-1`` is complete, the bank outputs row ``Hs-2`` and row ``Hs-1``
-together, column by column, from the same three rows. Columns work the same way within a row. The input rate
+together, column by column, row ``Hs-2`` first in each column, from the same three rows. Columns work the same way
+within a row, column ``Ws-2`` first. The input rate
 leaves room for the double output: S1 samples arrive at most one in two cycles, S2 one in four and S3 one in
 eight.
 
