@@ -74,10 +74,11 @@ set_output_delay {*}$core_arrival -max 2.806 $core_scan_out
 set_output_delay {*}$core_arrival -min 0.0 $core_scan_out
 set_output_delay {*}$ctrl_arrival -max 5.0 [get_ports {scan_out[7]}]
 set_output_delay {*}$ctrl_arrival -min 0.0 [get_ports {scan_out[7]}]
-set_input_delay {*}$core_arrival -max 2.806 [get_ports {scan_en test_mode}]
-set_input_delay {*}$core_arrival -min 0.0 [get_ports {scan_en test_mode}]
-set_input_delay {*}$ctrl_arrival -max 5.0 -add_delay [get_ports {scan_en test_mode}]
-set_input_delay {*}$ctrl_arrival -min 0.0 -add_delay [get_ports {scan_en test_mode}]
+# scan_en has no input delay: it is constant here, and the flow, which frees it, times it to the capture bound.
+set_input_delay {*}$core_arrival -max 2.806 [get_ports test_mode]
+set_input_delay {*}$core_arrival -min 0.0 [get_ports test_mode]
+set_input_delay {*}$ctrl_arrival -max 5.0 -add_delay [get_ports test_mode]
+set_input_delay {*}$ctrl_arrival -min 0.0 -add_delay [get_ports test_mode]
 
 # Resets
 # Each raw reset is asynchronous to both clocks and is released through its own synchronizer, so only its delay

@@ -351,12 +351,12 @@ capturing flop outside, must fit within the budget after the two clock trees are
      - 8.0 ns
      - 8.0 ns
      - The specification's limit for the register port
-   * - ``scan_in[6:0]``, ``scan_out[6:0]``, ``scan_en``, ``test_mode``
+   * - ``scan_in[6:0]``, ``scan_out[6:0]``, ``test_mode``
      - ``core_clk``
      - 2.806 ns
      - 2.806 ns
      - A quarter of the period, the limit for every port without a budget of its own
-   * - ``scan_in[7]``, ``scan_out[7]``, ``scan_en``, ``test_mode``
+   * - ``scan_in[7]``, ``scan_out[7]``, ``test_mode``
      - ``ctrl_clk``
      - 5.0 ns
      - 5.0 ns
@@ -367,7 +367,8 @@ capturing flop outside, must fit within the budget after the two clock trees are
      -
      - Asynchronous, released by the synchronizer of its own domain
 
-``scan_en`` and ``test_mode`` are held at 0 in ``func``. In ``shift`` both are held at 1. In ``capture``
+``scan_en`` and ``test_mode`` are held at 0 in ``func``, and ``scan_en`` has no functional budget. In ``shift`` both
+are held at 1. In ``capture``
 ``test_mode`` is held at 1 and ``scan_en`` is free (section Scan). In both test modes every other port has 10.0 ns
 in and out (a quarter of the 40 ns period). The resets, and ``scan_en`` in capture, keep an 11.2 ns bound. Crossings
 between ``core_clk`` and ``ctrl_clk`` are bounded to 11.2 ns inside the block and need nothing from you in

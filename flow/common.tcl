@@ -45,26 +45,11 @@ proc read_constraints {} {
 
     # Free the test controls so that repair also sees the scan shift paths, which run at the core period here
     unset_case_analysis [get_ports {scan_en test_mode}]
-}
 
-# Test ports after the clock tree
-# test_mode is constant in every mode (0 in func, 1 in shift and capture), so sign-off times no path from it; free in
-# the flow, its input delays count from the mean clock arrival, and repair would chase paths that never toggle.
-# scan_en is constant in func and shift, but capture leaves it free and bounds its delay from the port to every scan
-# enable pin to 11.2 ns, without clock latency or input delay (capture constraints, Scan enable). The stages from the
-# clock tree on time that bound in place of scan_en's functional late input delays, so that repair works on it. Its
-# hold, which capture does not check, is repaired only on the routed database (eco stage), against the functional
-# early input delay.
-proc time_test_ports {hold} {
-    set_false_path -from [get_ports test_mode]
-    # The late input delays go to 0 against the same clocks and reference pins as the constraints' (core_arrival and
-    # ctrl_arrival of the last read_constraints), so that the early ones stay as they are.
-    set_input_delay {*}$::core_arrival -max 0.0 [get_ports scan_en]
-    set_input_delay {*}$::ctrl_arrival -max 0.0 -add_delay [get_ports scan_en]
+    # Time scan_en as capture does (capture constraints, Scan enable): capture leaves it free and bounds its delay from
+    # the port to every scan enable pin to 11.2 ns, without clock latency, and checks no hold. The functional
+    # constraints give it no input delay, since it is constant there, so this bound is its only constraint here.
     set_max_delay 11.2 -ignore_clock_latency -from [get_ports scan_en]
-    if {!$hold} {
-        set_false_path -hold -from [get_ports scan_en]
-    }
 }
 
 proc set_dont_use_cells {} {

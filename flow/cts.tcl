@@ -674,8 +674,11 @@ set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
 
-# Test ports: test_mode cut, scan_en held to the capture bound, its hold left to the eco stage (common.tcl)
-time_test_ports 0
+# Leave test_mode's paths to sign-off
+# test_mode is constant in every mode (0 in func, 1 in shift and capture), so sign-off times no path from it. Free in
+# the flow, its input delays now count from the mean clock arrival, and repair would chase paths that never toggle.
+# scan_en keeps the capture bound of read_constraints.
+set_false_path -from [get_ports test_mode]
 estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min

@@ -12,8 +12,8 @@ set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
 
-# Test ports as in the clock tree stage (common.tcl)
-time_test_ports 0
+# Leave test_mode's paths to sign-off, as in the clock tree stage
+set_false_path -from [get_ports test_mode]
 set_dont_use_cells
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
