@@ -7,7 +7,8 @@ crossing, boundary and commit rules changed. Rows F1 to F5 are faults that the f
 found. Rows C1 to C7 come from a review of the matched clock tree that replaced the spine, made from the
 requirements, the specification and the Liberty alone, before the tree was routed. Rows H1 to H9 come from a
 reading of release 1.0's constraints, floorplan scripts, records and documents as chip integration reads them
-before it accepts a block. Each row gives a case that failed, its severity, the fix or the reason for none, and
+before it accepts a block, rows H10 to H16 from the 1.1 rebuild, and rows H17 to H19 from a reading of the RTL's
+commit and reset paths and of the flow's timing exceptions. Each row gives a case that failed, its severity, the fix or the reason for none, and
 the test or run that covers it. Bench runs are selected with ``+test=NAME``.
 
 .. list-table::
@@ -341,3 +342,28 @@ the test or run that covers it. Bench runs are selected with ``+test=NAME``.
      - The tree builder builds the control tree from the port, as in release 1.0, and the pin buffer is put in at
        the pin after it, so it adds the same delay ahead of every control sink
      - Sign-off ``clocks`` on the final of c520cf0 (``runs/handoff.rst``)
+   * - H17
+     - ENGINE[8] written in WAIT_SOF with a commit of enable 1 waiting: a pair with ``tuser`` transferred in the
+       cycle of the registered stop took the commit without starting a frame, the engine went STOPPED, commit_busy
+       fell, and no later frame gave a code or a tile record until software committed again. The take at a start
+       of frame lacked the stop term that the start itself had
+     - serious
+     - The stop wins over the take at a start of frame; the stopped engine takes the commit at the next edge, and
+       pairs in both cycles are discarded (interface specification, Where requests meet)
+     - Bench test for ENGINE[8] against a start of frame (``runs/bench.rst``)
+   * - H18
+     - A COMMIT sampled at the first ``ctrl_clk`` edge of a control reset: the reset held ``reg_ack`` and the
+       outstanding flag at 0, so the request was open, and the held set loaded the working set's reset values
+       (enable 0, 1920 by 1080). The core, not yet aware of the reset and with an earlier commit pending, took it
+       and stopped in mid-frame. The same open request also loaded the held access
+     - serious
+     - The register block takes no request while the control domain is in reset (a ready flip-flop reset with it),
+       so no crossing register loads during the reset
+     - Bench test for a COMMIT at the start of a control reset (``runs/bench.rst``)
+   * - H19
+     - The flow cut every path from ``scan_en`` after placement, with the reason that both modes hold it constant;
+       capture leaves it free and bounds it to 11.2 ns, so no stage worked on that bound
+     - minor
+     - The functional constraints give ``scan_en``, constant there, no input delay, and every flow stage times it
+       to the capture bound without clock latency; only ``test_mode``, constant in every mode, keeps its cut
+     - Sign-off ``slack`` in capture on the final of the new flow (``runs/handoff.rst``)

@@ -289,8 +289,7 @@ engine catch up after stalls of the aligner.
 The target for the core clock tree is an insertion delay of at most 4.0 ns and a skew of at most 0.6 ns at the
 slow corner, over every register and SRAM clock pin, so that you can balance the aligner's launch flops against
 it. The Liberty model carries the tree's shortest and longest insertion of each clock as clock tree path arcs of
-the clock pin. On the signed-off final database of A0 the tree meets the target: 3.822 ns of insertion and
-0.557 ns of skew at ss (``make clock-check``, README), 43 ps inside the skew limit.
+the clock pin. The README gives the insertion and skew measured on the current final (``make clock-check``).
 
 Both resets are active low, asserted asynchronously and released through a two-flop synchronizer in their own
 domain. They need no timing relation to either clock. Inside the block, the path from each reset pin to its
@@ -466,9 +465,8 @@ fewer ends gives a larger drop than the one analysed.
 The block's share of the static IR drop is 3% of each rail at the slow corner (48 mV at 1.60 V), with each SRAM
 taken at 6 mW, measured from the block's own supply pins. The drops of the chip and the block add, so the drop of
 your grid up to these pins must be budgeted at chip level on top of the block's share. The plan expects about
-140 mW (60 mW of it in the SRAMs). On the final database of the flow of commit c90fa01, the whole sign-off run
-(``make signoff``) measured 138.2 mW on the workload at ss (87.7 mW of it in the SRAMs' models, 24.6 mW in the
-clock network) and a drop of 8.3 mV (0.517% on VDD, 0.518% on VSS).
+140 mW (60 mW of it in the SRAMs). The README gives the power and the drop that sign-off measured on the current
+final.
 
 Keep-outs
 =========
@@ -585,7 +583,7 @@ its master and place, reroutes only the changed nets on met1 to met4 with the pi
 again. ``A1_CHANGES=2`` leaves change 1 out, because the rounding waits for the customer's correlation against its
 reference software, and ``make eco-a1-c2`` builds that variant beside the full A1. ``make a1-xor`` compares the GDS
 of A1 with that of A0 on every layer below mcon (``scripts/gds_xor.py``) and passes only when the XOR is empty.
-``make a1-synth`` builds the A1 netlist from the frozen RTL and the RTL patches in ``eco/`` with the same
+``make a1-synth`` builds the A1 netlist from the RTL and the RTL patches in ``eco/`` with the same
 ``A1_CHANGES``, and the ECO result must be proved equivalent to it. A1 is signed off with its own configuration,
 ``signoff/pde_a1.toml``, which takes the limits of A0 and holds A1 to the ports, pins, outline, placement, clock
 tree, base layers and met5 of A0.

@@ -760,7 +760,7 @@ Revision A1
 A1 is a metal-only change built by a script from the routed A0 database. No cell is added or moved, every layer
 below mcon matches A0, and each change uses at most 30 spare gates. What A1 shows at the ports and registers is in
 the interface specification, section Revision A1. Each change is a patch of its own in ``eco/``, applied to a copy
-of the frozen RTL, so that change 1 can be left out if the customer's correlation against its reference software
+of the A0 RTL, so that change 1 can be left out if the customer's correlation against its reference software
 fails.
 
 Change 1, rounding
