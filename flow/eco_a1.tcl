@@ -1180,19 +1180,44 @@ foreach entry $removed {
             set y1 [$box yMax]
         }
     }
-    if {$x1 - $x0 >= $y1 - $y0} {
-        set grow [expr {max(0, (int(ceil($met1_area / double($y1 - $y0))) - ($x1 - $x0) + 1) / 2)}]
-        set grow [expr {($grow + 4) / 5 * 5}]
-        lassign [list [expr {$x0 - $grow}] [expr {$x1 + $grow}]] x0 x1
-    } else {
-        set grow [expr {max(0, (int(ceil($met1_area / double($x1 - $x0))) - ($y1 - $y0) + 1) / 2)}]
-        set grow [expr {($grow + 4) / 5 * 5}]
-        lassign [list [expr {$y0 - $grow}] [expr {$y1 + $grow}]] y0 y1
+    # The pad grows along the via's longer side, centred, then to either end alone, then along the shorter side in
+    # the same order, and takes the first form that no other met1 comes within spacing of. On the A0 final of
+    # 0885d4e the centred pad of the via at (1545.830, 1108.570) on net117 came within spacing of clock_leaf_758.
+    set pads {}
+    foreach axis [expr {$x1 - $x0 >= $y1 - $y0 ? {x y} : {y x}}] {
+        if {$axis eq "x"} {
+            set grow [expr {max(0, int(ceil($met1_area / double($y1 - $y0))) - ($x1 - $x0))}]
+        } else {
+            set grow [expr {max(0, int(ceil($met1_area / double($x1 - $x0))) - ($y1 - $y0))}]
+        }
+        set half [expr {(($grow + 1) / 2 + 4) / 5 * 5}]
+        set full [expr {($grow + 4) / 5 * 5}]
+        foreach {low high} [list $half $half 0 $full $full 0] {
+            if {$axis eq "x"} {
+                lappend pads [list [expr {$x0 - $low}] $y0 [expr {$x1 + $high}] $y1]
+            } else {
+                lappend pads [list $x0 [expr {$y0 - $low}] $x1 [expr {$y1 + $high}]]
+            }
+        }
     }
-    set clash [met1_clash $net [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]]
-    if {$clash ne ""} {
-        error "the via at ($x, $y) on $name can't go back: met1 of $clash within spacing"
+    set clashes {}
+    set chosen {}
+    foreach pad $pads {
+        lassign $pad p0 q0 p1 q1
+        set clash [met1_clash $net [expr {$x + $p0}] [expr {$y + $q0}] [expr {$x + $p1}] [expr {$y + $q1}]]
+        if {$clash eq ""} {
+            set chosen $pad
+            break
+        }
+        lappend clashes $clash
     }
+    if {$chosen eq ""} {
+        error "the via at ($x, $y) on $name can't go back: met1 of [lsort -unique $clashes] within spacing of every pad"
+    }
+    if {$chosen ne [lindex $pads 0]} {
+        puts "ECO A1: via $x $y on $name takes pad [lsearch -exact $pads $chosen] of [llength $pads], clear of [lsort -unique $clashes]"
+    }
+    lassign $chosen x0 y0 x1 y1
     set encoder [odb::new_dbWireEncoder]
     $encoder append [$net getWire]
     $encoder newPath $li1 ROUTED
