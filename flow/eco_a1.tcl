@@ -1211,8 +1211,29 @@ foreach entry $removed {
         }
         lappend clashes $clash
     }
+    # Where the reroute has put other met1 within spacing of every pad, only the via's li1 enclosure goes back, on the
+    # pin's own li1: that restores every layer below mcon, and the net reaches the pin through its new via. On the
+    # A0 final of 0885d4e the via at (621.690, 1226.210) on spare_177_low met core_read4 and u_regs/_0850_.
     if {$chosen eq ""} {
-        error "the via at ($x, $y) on $name can't go back: met1 of [lsort -unique $clashes] within spacing of every pad"
+        set li1_box {}
+        foreach box [$via getBoxes] {
+            if {[$box getTechLayer] eq $li1} {
+                set li1_box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+        if {$li1_box eq ""} {
+            error "the via at ($x, $y) on $name can't go back: met1 of [lsort -unique $clashes] within spacing of every pad, and $via_name has no li1 box"
+        }
+        set encoder [odb::new_dbWireEncoder]
+        $encoder append [$net getWire]
+        $encoder newPath $li1 ROUTED
+        $encoder addPoint $x $y
+        $encoder addRect {*}$li1_box
+        $encoder end
+        odb::delete_dbWireEncoder $encoder
+        puts "ECO A1: li1 of via $x $y $via_name put back on $name, met1 of [lsort -unique $clashes] within spacing of every pad"
+        incr restored
+        continue
     }
     if {$chosen ne [lindex $pads 0]} {
         puts "ECO A1: via $x $y on $name takes pad [lsearch -exact $pads $chosen] of [llength $pads], clear of [lsort -unique $clashes]"
