@@ -74,7 +74,6 @@ module register_block (
   logic        curve_refused;
   logic        size_invalid;
 
-  logic        control_ready;
   logic        request_open;
   logic        core_address;
   logic        local_start;
@@ -165,16 +164,11 @@ module register_block (
   );
 
   // Decode the register port
-  // No request is taken while the control domain is in reset: control_ready falls with the reset and rises at the
-  // first edge after it, so that neither the held set nor the held access loads during the reset.
-  always_ff @(posedge ctrl_clk or negedge ctrl_rst_n) begin
-    if (!ctrl_rst_n)
-      control_ready <= 1'b0;
-    else
-      control_ready <= 1'b1;
-  end
-
-  assign request_open = reg_req & ~reg_ack & ~access_outstanding & control_ready;
+  // No request is taken while the control domain is in reset, so that neither the held set nor the held access loads
+  // during the reset. The synchronized reset gates the request directly: it falls with the reset, and it rises at an
+  // edge, after which a request is taken at the next edge as before (interface specification, First access after a
+  // reset).
+  assign request_open = reg_req & ~reg_ack & ~access_outstanding & ctrl_rst_n;
   assign core_address = (reg_addr == ADDR_CURVE_DATA) | ((reg_addr >= ADDR_STATUS) & (reg_addr <= ADDR_ENGINE));
   assign local_start = request_open & ~core_address;
   assign core_start = request_open & core_address;
