@@ -60,10 +60,10 @@
       "+test=size_err",
       "+test=queue_full",
       "+test=reset_core",
-      "+test=reset_ctrl",
+      "+tests=reset_ctrl,reset_commit",
       "+test=reset_both +verilator+rand+reset+2 +verilator+seed+7",
       "+test=edges",
-      "+test=abandon",
+      "+tests=abandon,stop_sof",
       "+test=stops"
     ],
     "seconds": 20,

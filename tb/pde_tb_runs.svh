@@ -68,6 +68,8 @@
       "edges":      run_edges();
       "abandon":    run_abandon();
       "stops":      run_stops();
+      "stop_sof":     run_in_second_process(1);
+      "reset_commit": run_in_second_process(2);
       "a1_round":      run_a1_round();
       "a1_flag":       run_a1_flag();
       "a1_clear":      run_a1_clear();
@@ -949,6 +951,311 @@
     play_all("small after both resets");
     report_outputs("reset_both");
     check_counters("small after both resets", 0, 32'h0);
+  endtask
+
+  // Time from at_ns to the first core_clk edge after it
+  function automatic real core_edge_lead(input real at_ns);
+    real since;
+    since = at_ns - last_core_rise_ns;
+    return ($floor(since / core_rise_step_ns) + 1) * core_rise_step_ns - since;
+  endfunction
+
+  // Outcomes of a stop_sof trial for the first of its two frames
+  localparam int FIRST_ABANDONED = 0;
+  localparam int FIRST_DISCARDED = 1;
+  localparam int FIRST_WHOLE     = 2;
+
+  // Trials of stop_sof, and the edges after a first pair within which its frame shows whether it runs
+  localparam int STOP_SOF_TRIALS = 7;
+  localparam int STOP_SOF_SETTLE = 300;
+
+  // ENGINE[8] with a commit waiting in WAIT_SOF, and the first pair of a frame from before the stop to after it
+  // Edge n of the ENGINE write is held at one core_clk phase, so that the stop lands at the same core edge in every
+  // trial and the sweep of the first pair passes through the edge of the stop and the edge after it.
+  task automatic run_stop_sof();
+    int outcome [STOP_SOF_TRIALS];
+    int offset [STOP_SOF_TRIALS];
+    int counts [3];
+    int frame_number;
+    int frames_done;
+    int size_errors;
+    int ovl_before;
+    int codes;
+    logic [31:0] status_want;
+    longint first_edge;
+    longint first_pair;
+    longint ack_edge;
+    real write_ns;
+    real lead;
+    bit started;
+    string what;
+    string outcome_text;
+    bring_up(3.0e6);
+    load_pq_curves();
+    if (case_name != "abandon")
+      load_case("abandon");
+    frame_number = 0;
+    frames_done = 0;
+    size_errors = 0;
+    for (int trial = 0; trial < STOP_SOF_TRIALS; trial++) begin
+      what = $sformatf("stop_sof trial %0d", trial);
+
+      // Wait for start of frame with band gains 0, then leave the case's gains waiting
+      stop_engine({what, ": stop"});
+      commit_now(32'h1, 32'h0040_0040, 32'h0);
+      wait_commit_taken(60, {what, ": commit with gains 0"});
+      reg_check(ADDR_ENGINE, 32'h5, 32'h7, {what, ": ENGINE waiting for start of frame"});
+      write_set(32'h1, 32'h0040_0040, frame_info(0, 3));
+      reg_write(ADDR_COMMIT, 32'h1);
+      ctrl_cycles(20);
+      reg_check(ADDR_CTRL_STATUS, 32'h1, 32'h701, {what, ": CTRL_STATUS with the commit waiting for start of frame"});
+      reg_write(ADDR_STATUS, 32'h1f);
+
+      // Queue two copies of the 64x64 frame and hold the first pair back
+      clear_expectations();
+      play_clear();
+      play_frame(0, 0, BAND_EXACT, 1'b0);
+      play_frame(0, 0, BAND_EXACT, 1'b0);
+      for (int kind = 0; kind < 4; kind++)
+        tile_expect[kind].delete();
+      ovl_before = ovl_seen;
+      ovl_first_edges.delete();
+      source_pause = 0;
+      start_source();
+
+      // Pick edge n so that the first core_clk edge after it comes 4 to 7 ns later
+      // reg_access raises reg_req after the next ctrl_clk edge, so edge n is the one after that.
+      forever begin
+        @(posedge ctrl_clk);
+        lead = core_edge_lead($realtime + 2.0 * ctrl_period_ns);
+        if (lead > 4.0 && lead < 7.0)
+          break;
+      end
+
+      // Write ENGINE[8] and release the first pair trial + 4 core_clk edges after edge n
+      fork
+        reg_write(ADDR_ENGINE, 32'h100);
+        begin
+          wait (reg_req === 1'b1);
+          @(posedge ctrl_clk);
+          write_ns = $realtime;
+          @(posedge core_clk);
+          #0.1;
+          first_edge = core_edge;
+          lead = $realtime - 0.1 - write_ns;
+          core_cycles(trial + 1);
+          #1.0;
+          source_pause = -1;
+          wait (reg_ack === 1'b1);
+          ack_edge = core_edge;
+        end
+      join
+
+      // Judge the first frame by its first overlay beat and by the codes that follow it
+      while (frame_start_edge.size() < 1)
+        @(posedge core_clk);
+      first_pair = frame_start_edge[0];
+      offset[trial] = int'(first_pair - first_edge) + 1;
+      while (core_edge < first_pair + OVERLAY_LATENCY + 1 + STOP_SOF_SETTLE)
+        @(posedge core_clk);
+      started = ovl_first_edges.size() > 0 && ovl_first_edges[0] == first_pair + OVERLAY_LATENCY + 1;
+      codes = ovl_seen - ovl_before;
+      if (!started) begin
+        outcome[trial] = FIRST_DISCARDED;
+        outcome_text = "first frame discarded";
+        if (codes != 0)
+          fail($sformatf("%s: %0d overlay beats, but no first beat of a frame %0d edges after the first pair",
+                         what, codes, OVERLAY_LATENCY));
+        repeat (frame_beat_end(0))
+          void'(ovl_expect.pop_back());
+        expect_records(0, frame_number, BAND_EXACT, 1);
+        frame_number++;
+      end else if (codes < STOP_SOF_SETTLE) begin
+        outcome[trial] = FIRST_ABANDONED;
+        outcome_text = $sformatf("first frame started, and abandoned with %0d pairs processed", codes);
+        if (first_pair + codes - 1 > ack_edge)
+          fail($sformatf("%s: the pair at edge %0d was processed after reg_ack of the ENGINE write (edge %0d)",
+                         what, first_pair + codes - 1, ack_edge));
+        ovl_expect.delete();
+        frame_number++;
+      end else begin
+        outcome[trial] = FIRST_WHOLE;
+        outcome_text = "first frame started after the stop";
+        expect_records(0, frame_number, BAND_EXACT, 0);
+        expect_records(0, frame_number + 1, BAND_EXACT, 1);
+        frame_number += 2;
+      end
+      progress($sformatf("%s: first pair at core_clk edge %0d after edge n (edge 1 is %0.1f ns after n): %s",
+                         what, offset[trial], lead, outcome_text));
+      wait_drained(20000, what);
+
+      // Check the first overlay beat of each processed frame
+      case (outcome[trial])
+        FIRST_ABANDONED: begin
+          if (ovl_first_edges.size() != 1)
+            fail($sformatf("%s: %0d frames started in the overlay stream, the specification gives 1 (the second frame meets a stopped engine)",
+                           what, ovl_first_edges.size()));
+        end
+        FIRST_DISCARDED: begin
+          if (ovl_first_edges.size() != 1 || ovl_first_edges[0] != frame_start_edge[1] + OVERLAY_LATENCY + 1)
+            fail($sformatf("%s: %0d frames started in the overlay stream, the specification gives the second frame only",
+                           what, ovl_first_edges.size()));
+        end
+        default: begin
+          if (ovl_first_edges.size() != 2 || ovl_first_edges[1] != frame_start_edge[1] + OVERLAY_LATENCY + 1)
+            fail($sformatf("%s: %0d frames started in the overlay stream, the specification gives 2", what,
+                           ovl_first_edges.size()));
+        end
+      endcase
+
+      // Check engine, counters and flags
+      frames_done += outcome[trial] == FIRST_WHOLE ? 2 : (outcome[trial] == FIRST_DISCARDED ? 1 : 0);
+      size_errors += outcome[trial] == FIRST_DISCARDED ? 1 : 0;
+      status_want = outcome[trial] == FIRST_DISCARDED ? 32'ha : (outcome[trial] == FIRST_WHOLE ? 32'h8 : 32'h0);
+      reg_check(ADDR_ENGINE, outcome[trial] == FIRST_ABANDONED ? 32'h0 : 32'h1, 32'h3, {what, ": ENGINE state"});
+      reg_check(ADDR_CTRL_STATUS, 32'h0, 32'h701, {what, ": CTRL_STATUS"});
+      reg_check(ADDR_STATUS, status_want, 32'h1f, {what, ": STATUS"});
+      reg_check(ADDR_FRAME_COUNT, frames_done, 32'hffff_ffff, {what, ": FRAME_COUNT"});
+      reg_check(ADDR_SIZE_COUNT, size_errors, 32'hffff, {what, ": SIZE_COUNT"});
+      reg_check(ADDR_ALIGN_COUNT, 32'h0, 32'hffff, {what, ": ALIGN_COUNT"});
+    end
+
+    // Check that the sweep crossed the stop: abandoned, then discarded at the stop and the edge after, then whole
+    counts = '{0, 0, 0};
+    for (int trial = 0; trial < STOP_SOF_TRIALS; trial++) begin
+      counts[outcome[trial]]++;
+      if (trial > 0 && outcome[trial] < outcome[trial - 1])
+        fail($sformatf("stop_sof: trial %0d (first pair at edge %0d) ended before trial %0d in the order abandoned, discarded, whole",
+                       trial, offset[trial], trial - 1));
+    end
+    progress($sformatf("%0d trials abandoned the first frame, %0d discarded it, %0d processed it whole",
+                       counts[FIRST_ABANDONED], counts[FIRST_DISCARDED], counts[FIRST_WHOLE]));
+    if (counts[FIRST_ABANDONED] == 0 || counts[FIRST_WHOLE] == 0)
+      fail("bench timing: the sweep of the first pair did not cross the stop");
+    if (counts[FIRST_DISCARDED] == 0)
+      fail("no trial discarded the first frame, although the sweep crossed the stop");
+    if (counts[FIRST_DISCARDED] > 2)
+      fail($sformatf("%0d trials discarded the first frame; only a first pair at the stop or at the next edge is discarded",
+                     counts[FIRST_DISCARDED]));
+  endtask
+
+  // Drive a COMMIT that edge m + 1 samples 15.3 ns after ctrl_rst_n falls, and hold the reset for its minimum
+  task automatic commit_at_ctrl_reset(input real lead_wanted, output real lead);
+    real fall_ns;
+
+    // Pick edge m by the core_clk phase at the fall
+    forever begin
+      @(posedge ctrl_clk);
+      lead = core_edge_lead($realtime + 4.7);
+      if (lead > lead_wanted - 0.8 && lead < lead_wanted + 0.8 && !reg_ack && !reg_req)
+        break;
+    end
+    #0.5;
+    reg_we = 1'b1;
+    reg_addr = ADDR_COMMIT;
+    reg_wdata = 32'h1;
+    reg_req = 1'b1;
+    #4.2;
+    fall_ns = $realtime;
+    ctrl_rst_n = 1'b0;
+    ctrl_resets++;
+
+    // Drop the request after edge m + 1, as a master in the control domain does
+    @(posedge ctrl_clk);
+    #0.5;
+    reg_req = 1'b0;
+    reg_we = 1'b0;
+    #(RESET_NS - ($realtime - fall_ns));
+    release_ctrl_reset();
+  endtask
+
+  // COMMIT at the first ctrl_clk edge of a control reset, in mid-frame with another commit waiting
+  task automatic run_reset_commit();
+    real leads [3] = '{6.5, 10.0, 2.5};
+    real lead;
+    int frame;
+    int set;
+    string what;
+    string fate;
+    bring_up(3.0e6);
+    load_pq_curves();
+    if (case_name != "abandon")
+      load_case("abandon");
+
+    // Six 64x64 frames back to back; a trial cuts each even one, and the odd ones may take its commit
+    play_clear();
+    for (int copy = 0; copy < 6; copy++)
+      play_frame(0, copy, copy % 2 ? BAND_EITHER : BAND_EXACT, 1'b0);
+    latency_on = 1'b1;
+    play_start("six 64x64 frames");
+    for (int trial = 0; trial < 3; trial++) begin
+      frame = 2 * trial;
+      what = $sformatf("reset_commit trial %0d", trial);
+      while (source_line < play_first_line[frame] + 1024)
+        @(posedge core_clk);
+
+      // Leave gains 0 waiting for the next start of frame
+      write_set(32'h1, 32'h0040_0040, 32'h0);
+      reg_write(ADDR_COMMIT, 32'h1);
+      reg_check(ADDR_CTRL_STATUS, 32'h1, 32'h701, {what, ": CTRL_STATUS with a commit waiting for start of frame"});
+
+      // Commit again at the first edge of a control reset
+      commit_at_ctrl_reset(leads[trial], lead);
+      progress($sformatf("%s: control reset at line %0d of frame %0d, first core_clk edge %0.1f ns after the fall",
+                         what, (source_line - play_first_line[frame]) / 64, frame, lead));
+      check_reset_values({what, ": after the control reset"}, 1'b1, 1'b0);
+      reg_check(ADDR_ENGINE, 32'h2, 32'h3, {what, ": ENGINE state after the control reset in mid-frame"});
+
+      // Commit the case's gains again for the next even frame
+      if (trial < 2) begin
+        while (frames_started <= frame + 1)
+          @(posedge core_clk);
+        commit_now(32'h1, 32'h0040_0040, frame_info(0, 3));
+        reg_check(ADDR_CTRL_STATUS, 32'h1, 32'h701, {what, ": CTRL_STATUS with the case's gains waiting"});
+      end
+    end
+    wait_drained(20000, "reset_commit");
+    report_outputs("reset_commit");
+    for (int trial = 0; trial < 3; trial++) begin
+      set = play_band_set[2 * trial + 1];
+      if (set == 2)
+        fate = "taken at the next start of frame";
+      else if (set == 1)
+        fate = "dropped";
+      else
+        fate = "not seen in the band records";
+      progress($sformatf("trial %0d: the waiting commit was %s", trial, fate));
+    end
+    reg_check(ADDR_STATUS, 32'h8, 32'h1f, "reset_commit: STATUS");
+    reg_check(ADDR_FRAME_COUNT, 32'd6, 32'hffff_ffff, "reset_commit: FRAME_COUNT");
+    reg_check(ADDR_ALIGN_COUNT, 32'h0, 32'hffff, "reset_commit: ALIGN_COUNT");
+    reg_check(ADDR_SIZE_COUNT, 32'h0, 32'hffff, "reset_commit: SIZE_COUNT");
+    reg_check(ADDR_DROP_COUNT, 32'h0, 32'hffff, "reset_commit: DROP_COUNT");
+    reg_check(ADDR_ENGINE, 32'h1, 32'h3, "reset_commit: ENGINE state");
+    reg_check(ADDR_CTRL_STATUS, 32'h0, 32'h701, "reset_commit: CTRL_STATUS");
+  endtask
+
+  // Second test process
+  // Every task is inlined into the process that calls it, and the C++ compiler's time on that one function grows much
+  // faster than its size, so these tests run in a process of their own, which the main one waits for.
+  int second_requested = 0;
+  int second_finished  = 0;
+  int second_test      = 0;
+
+  initial forever begin
+    wait (second_requested != second_finished);
+    case (second_test)
+      1: run_stop_sof();
+      2: run_reset_commit();
+      default: fail($sformatf("no test %0d in the second process", second_test));
+    endcase
+    second_finished = second_requested;
+  end
+
+  task automatic run_in_second_process(input int test);
+    second_test = test;
+    second_requested++;
+    wait (second_finished == second_requested);
   endtask
 
   // Return the run state to its values at time 0

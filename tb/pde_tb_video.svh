@@ -139,12 +139,31 @@
     play_lines++;
   endtask
 
-  // Append case frame to the play list; frame_number is the number its tile records must carry
-  task automatic play_frame(input int frame, input int frame_number, input int band_mode, input bit skip_gaps);
+  // Expect the tile records of a case frame, carrying frame_number, for the played frame play_index
+  task automatic expect_records(input int frame, input int frame_number, input int band_mode, input int play_index);
     int start;
     int kind;
     int length;
     tile_expect_t entry;
+    start = frame_info(frame, 6);
+    while (start < frame_word_end(frame)) begin
+      kind = case_tile[start][31:28];
+      length = kind == 0 ? 3 : 2;
+      if (kind > 3 || !case_tile[start + length - 1][32]) begin
+        fail($sformatf("case %s: tile word %0d does not start a record", case_name, start));
+        break;
+      end
+      entry.start = start;
+      entry.frame_number = frame_number;
+      entry.mode = kind == 0 ? BAND_EXACT : band_mode;
+      entry.frame = play_index;
+      tile_expect[kind].push_back(entry);
+      start += length;
+    end
+  endtask
+
+  // Append case frame to the play list; frame_number is the number its tile records must carry
+  task automatic play_frame(input int frame, input int frame_number, input int band_mode, input bit skip_gaps);
     play_first_line.push_back(play_lines);
     play_case_frame.push_back(frame);
     play_control.push_back(frame_info(frame, 1));
@@ -158,21 +177,7 @@
     end
     for (int beat = frame_info(frame, 5); beat < frame_beat_end(frame); beat++)
       ovl_expect.push_back({1'b1, case_ovl[beat]});
-    start = frame_info(frame, 6);
-    while (start < frame_word_end(frame)) begin
-      kind = case_tile[start][31:28];
-      length = kind == 0 ? 3 : 2;
-      if (kind > 3 || !case_tile[start + length - 1][32]) begin
-        fail($sformatf("case %s: tile word %0d does not start a record", case_name, start));
-        break;
-      end
-      entry.start = start;
-      entry.frame_number = frame_number;
-      entry.mode = kind == 0 ? BAND_EXACT : band_mode;
-      entry.frame = play_first_line.size() - 1;
-      tile_expect[kind].push_back(entry);
-      start += length;
-    end
+    expect_records(frame, frame_number, band_mode, play_first_line.size() - 1);
   endtask
 
   // Video source, sink and checkers, all on one core_clk process so their order is fixed
@@ -184,6 +189,7 @@
   int     source_pause    = -1;
   int     frames_started  = 0;
   longint frame_start_edge [$];
+  longint ovl_first_edges [$];
   longint pairs_accepted  = 0;
   longint first_pair_edge = -1;
   longint last_pair_edge  = -1;
@@ -417,6 +423,8 @@
       record_length = 0;
       sink_waiting = 1'b0;
     end else if (checks_on) begin
+      if (m_ovl_tvalid && m_ovl_tuser)
+        ovl_first_edges.push_back(core_edge);
       if (m_ovl_tvalid)
         check_overlay();
       else if (m_ovl_tuser !== 1'b0 || m_ovl_tlast !== 1'b0)
@@ -600,6 +608,7 @@
     source_pause = -1;
     frames_started = 0;
     frame_start_edge.delete();
+    ovl_first_edges.delete();
     pairs_accepted = 0;
     first_pair_edge = -1;
     last_pair_edge = -1;
