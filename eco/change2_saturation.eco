@@ -2,6 +2,9 @@
 
 change change2_saturation
 
+# Cells named _NNNN_ are synthesis names of the A0 netlist and follow the RTL: after an RTL change each is found
+# again as the cell whose output has the same truth table over the same register outputs.
+
 # Take a spare flip-flop beside the STATUS register
 # The flag needs no reset pin, because the synchronized core reset gates its input.
 gate sum_flag spare_*_flop {D sum_next Q sum_saturated} u_regs/status[3]$_DFF_PN0_
@@ -10,7 +13,7 @@ gate sum_flag_diode diode_2 {DIODE sum_saturated} u_regs/status[3]$_DFF_PN0_
 
 # Clear on a STATUS write with bit 4 set
 # The strobe is the performed STATUS write that clears bits 0 to 3 in A0, and cv_wdata is the held write data.
-gate sum_clear_n nand2_1 {A @u_regs/_1242_/Y B @u_regs/cv_wdata[4]$_DFF_P_/Q Y sum_clear_n}
+gate sum_clear_n nand2_1 {A @u_regs/_1243_/Y B @u_regs/cv_wdata[4]$_DFF_P_/Q Y sum_clear_n}
 gate sum_hold and2_1 {A sum_saturated B sum_clear_n X sum_hold} u_regs/status[3]$_DFF_PN0_
 
 # Repeat the saturation pulse on its way to the register block
@@ -42,13 +45,13 @@ gate sum_reset and2_1 {A @u_regs/frame_count[27]$_DFFE_PN0P_/RESET_B B sum_set X
 gate sum_set_diode diode_2 {DIODE sum_set} u_regs/status[3]$_DFF_PN0_
 
 # Read the flag as STATUS bit 4
-# The NAND output is the A0 decode of the STATUS address, active low. The OR takes the place of the gate that drives
+# The inverter output is the A0 decode of the STATUS address, active low. The OR takes the place of the gate that drives
 # bit 4 of the core read data ahead of the curve read select, so the holding register still loads curve data alone
 # on a curve read.
 gate sum_saturated_n inv_1 {A sum_saturated Y sum_saturated_n}
-gate sum_read nor2_1 {A sum_saturated_n B @u_regs/_1225_/Y Y sum_read}
-tap u_regs/_1479_ Y core_read4
-gate sum_read_or or2_1 {A core_read4 B sum_read X @u_regs/_1479_/Y}
+gate sum_read nor2_1 {A sum_saturated_n B @u_regs/_1226_/Y Y sum_read}
+tap u_regs/_1469_ Y core_read4
+gate sum_read_or or2_1 {A core_read4 B sum_read X @u_regs/_1469_/Y}
 
 # Add the enabled flag to the interrupt level
 gate sum_irq and2_1 {A sum_saturated B @u_regs/irq_enable[4]$_DFFE_PN0P_/Q X sum_irq}
