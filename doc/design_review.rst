@@ -230,8 +230,8 @@ the test or run that covers it. Bench runs are selected with ``+test=NAME``.
        default_max_transition, in the Liberty copy that the flow and sign-off read (OpenSTA's set_max_transition
        takes no pins). The drivers stand at the macro pins (``place_macro_drivers``), and the electrical step
        buffers what upsizing leaves
-     - Sign-off ``electrical`` on the 1.1 finals; SRAM slew table of ``runs/paths_a0.rpt`` and
-       ``runs/paths_a1.rpt`` against ``runs/paths_a0_before.rpt``
+     - Sign-off ``electrical`` on the 1.1 finals; SRAM slew table of ``runs/paths_a0.rpt`` of b5257c0 and
+       ``runs/paths_a1.rpt`` of b5257c0 against ``runs/paths_a0_before.rpt``
    * - H2
      - The specification put the 96 north pins at a 2.5 um pitch, and the pin placer stood them one met2 track
        (0.46 um) apart; the other groups stood one track apart too (0.46 um south, 0.68 um west and east)
@@ -252,7 +252,7 @@ the test or run that covers it. Bench runs are selected with ``+test=NAME``.
      - minor
      - ``make paths`` writes the worst setup and hold path of each mode, the worst path into an SRAM address pin
        and the worst path of each port interface, with the tool's own lines
-     - ``runs/paths_a0.rpt``, ``runs/paths_a1.rpt``
+     - ``runs/paths_a0.rpt``, ``runs/paths_a1.rpt`` (of b5257c0 for the 1.1 finals)
    * - H5
      - Sign-off's limit of twelve bench runs left ``params`` and ``reset_both`` out of A1's list, so A1 was not
        tested with both resets together, and the A1 branch of ``commit_write & commit_outstanding`` stayed
@@ -324,7 +324,7 @@ the test or run that covers it. Bench runs are selected with ``+test=NAME``.
      - serious
      - The step judges at 95% of each limit, SRAM inputs included, and runs a second time on the first step's
        extracted wires
-     - Sign-off ``electrical`` on the 1.1 final; SRAM slew table of ``runs/paths_a0.rpt``
+     - Sign-off ``electrical`` on the 1.1 final; SRAM slew table of ``runs/paths_a0.rpt`` of b5257c0
    * - H15
      - The A1 ECO stopped on unchanged nets whose li1 guide lay beside the next met1 guide (DRT-0218), and its
        reroute of a tie net dropped an A0 via whose li1 pad reached 5 nm past the pin, which failed the XOR below

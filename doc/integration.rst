@@ -497,35 +497,26 @@ race. Change a reset pin that a pattern pulses only while both clocks are low an
 rising edge at the clock pins, and change ``scan_en`` under the same rule. The ``capture`` constraints bound its
 delay to every scan enable pin to 11.2 ns and check no hold.
 
-.. list-table:: Chains of the final netlist (flow of commit c90fa01, ``make scan-flush``)
+.. list-table:: Chains
    :header-rows: 1
 
    * - Chain
      - Input
      - Output
      - Clock
-     - Flip-flops
-   * - 0
-     - ``scan_in[0]``
-     - ``scan_out[0]``
+   * - 0 to 6
+     - ``scan_in[0]`` to ``scan_in[6]``
+     - ``scan_out[0]`` to ``scan_out[6]``
      - ``core_clk``
-     - 1,582
-   * - 1 to 6
-     - ``scan_in[1]`` to ``scan_in[6]``
-     - ``scan_out[1]`` to ``scan_out[6]``
-     - ``core_clk``
-     - 1,582 each
    * - 7
      - ``scan_in[7]``
      - ``scan_out[7]``
      - ``ctrl_clk``
-     - 211
 
-The chains are stitched by location after global placement and hold the spare flip-flops too, and their lengths
-change with the spare population. The final database of c90fa01 has 1,582 flip-flops on each core chain and 211
-on chain 7 (11,285 in all). Take the lengths for your test program from the netlist that you receive, as ``make
-scan-flush`` prints them. The constraints time three modes, ``func``, ``shift`` and ``capture``, and the specification
-(section Test) shows which of them times each class of capture path.
+The chains are stitched by location after global placement, balanced among the core chains, and hold the spare
+flip-flops too, so their lengths change with every layout. Take the lengths for your test program from the netlist
+that you receive, as ``make scan-flush`` prints them. The constraints time three modes, ``func``, ``shift`` and
+``capture``, and the specification (section Test) shows which of them times each class of capture path.
 
 Hand-off views
 ==============
@@ -565,9 +556,8 @@ The Liberty models are written without the input driving cell, so their input ar
 ``buf_4`` of the constraints, and your own driver comes on top. The SRAMs have a typical-corner timing model only,
 which the constraints derate by 10%, so every arc through a macro is an estimate. The mode files are written from the project's constraints after the
 extracted parasitics are read, so their budgets follow the routed tree's mean clock arrival and read in any timer.
-The A0 views come from the signed-off final database of the flow of commit c90fa01 (``make views`` after ``make
-signoff``); the A1 views come from the A1 layout of ``make eco-a1`` at commit 7f282d8, which ``make signoff-a1``
-signed off (SIGNOFF PASS of ``signoff run signoff/pde_a1.toml``, README).
+``make views`` and ``make views-a1`` build the views of A0 and A1 from their final databases. No views have been
+built yet from a layout of the current RTL (README, Status).
 
 Revision A1
 ===========
@@ -591,15 +581,11 @@ tree, base layers and met5 of A0.
 Open items
 ==========
 
-Revisions A0 and A1 are signed off (SIGNOFF PASS, README), and release 1.0 is commit 8f8a625, on whose files
-``signoff run --release`` passed for both; ``signoff/pending`` holds no row. The items below bear
-on integration and stand in the README's list of open items and known weaknesses.
+No layout of the current RTL is signed off (README, Status). Release 1.0 (commit 8f8a625) is the last signed-off
+release, and its RTL has the two faults of design review rows H17 and H18. The items below bear on integration and
+stand in the README's list of open items and known weaknesses.
 
-- Core clock insertion and skew at ss are 3.822 ns and 0.557 ns against 4.0 and 0.6 ns; every register clock pin
-  sees at most 132 ps of slew at tt.
+- Core clock insertion and skew at ss are held to 4.0 and 0.6 ns; the README gives the margin of the newest layout.
 - The feed points of the static drop assume that your grid joins every met5 strap at both the west and the east
   edge.
 - The scan flush check traces the netlist and simulates no timing.
-- Revision A1 is signed off with both changes (SIGNOFF PASS, README). The variant with change 2 alone passed the
-  XOR below mcon and gave SIGNOFF PASS in whole sign-off runs of its own, with the older A1 bench list and with
-  the full A1's (README).

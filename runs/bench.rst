@@ -344,3 +344,115 @@ Mutants 5 and 102 were caught by ``size_err`` and ``reset_ctrl`` in the second p
 
 Not run: gate-level simulation, which needs netlists that are being rebuilt, and coverage and mutants of the
 variant with change 2 alone.
+
+ENGINE[8] at a start of frame, and a commit at a control reset
+----------------------------------------------------------------
+
+Commits 635ad50 and 2cf8c2b, whose register block part 892401f replaced, mend two faults of the RTL of 148fe38. In the video input, a pair with ``tuser`` that
+met the cycle of an ENGINE[8] stop took the waiting commit, so the engine stopped with the commit used up and never
+started again. In the register block, a COMMIT sampled at the first ``ctrl_clk`` edge of a control reset loaded the
+held set with the working set's reset values, which a core still running with a commit pending took as a commit with
+enable 0. Two tests cover them, written from the interface specification (sections Commit, Where requests meet and
+Each reset alone).
+
+``stop_sof`` holds the engine in WAIT_SOF with enable 1, 64x64 and band gains 0, commits the gains of frame 0 of the
+``abandon`` case (0x302010) so that the commit waits, and writes ENGINE[8]. Edge n of that write is taken where the
+first ``core_clk`` edge after it comes 4 to 7 ns later, so the stop lands at the same core edge in every trial. Two
+copies of the frame follow, and the first pair is released at ``core_clk`` edge 4, 5 and so on up to 10 after edge n,
+one trial each. The first overlay beat, 19 cycles after its pair, shows whether the first frame started. The bench
+then expects what the specification gives for that trial:
+
+.. list-table::
+   :header-rows: 1
+
+   * - First pair
+     - Expected
+   * - before the stop
+     - the frame starts with the new set and is abandoned, no records, the second frame discarded, ENGINE STOPPED
+   * - at the stop, or at the edge after it
+     - the pair is discarded, the stopped engine takes the commit, the rest of the frame gives one SIZE_ERR, and the
+       second frame gives 4,096 codes and four records with the new gains. ENGINE reads WAIT_SOF
+   * - later
+     - both frames come out whole with the new gains
+
+After each trial it reads ENGINE, CTRL_STATUS, STATUS, FRAME_COUNT, SIZE_COUNT and ALIGN_COUNT. The sweep must pass
+from abandoned through discarded to whole, with at most two trials discarded, or the bench fails on its own timing.
+
+``reset_commit`` streams six 64x64 frames back to back with enable 1 and the gains of ``abandon`` frame 0. At line 16
+of each even frame it writes enable 1, 64x64 and gains 0 and commits, and commit_busy must read 1. It then raises a
+COMMIT request just after ``ctrl_clk`` edge m with ``reg_ack`` low, pulls ``ctrl_rst_n`` low 15.3 ns before edge
+m + 1, drops the request after edge m + 1 and holds the reset for 16 ``ctrl_clk`` cycles. The three trials put the
+first ``core_clk`` edge after the fall 6.5, 10.0 and 2.5 ns (within 0.8 ns) after it. After the reset the working
+set, CURVE_ADDR and CTRL_STATUS must read their reset values and ENGINE must read RUN. Each even frame must finish
+with its own set, the odd frame after it may have either set (the waiting commit taken whole or dropped), and the
+case's gains are committed again for the next even frame. At the end FRAME_COUNT must read 6 and the error counts 0.
+
+Both tests were built with Verilator outside sign-off (``-O0``, with the clock-gate cell model of the formal checks)
+on the RTL of 148fe38 and on the mended RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - RTL of 148fe38
+     - Mended RTL
+   * - ``stop_sof``
+     - BENCH FAIL, 23 checks missed
+     - BENCH PASS
+   * - ``reset_commit``
+     - BENCH FAIL, 25 checks missed
+     - BENCH PASS
+
+On the RTL of 148fe38, ``stop_sof`` fails in the trial whose first pair meets the stop. Its later trials fail too,
+because frame numbers and counts carry over::
+
+    [554393.1 ns] stop_sof: stop_sof trial 3: first pair at core_clk edge 7 after edge n (edge 1 is 4.3 ns after n): first frame discarded
+    [867228.5 ns] ERROR stop_sof trial 3: 4096 overlay beats never came out (6 seen)
+    [867228.5 ns] ERROR stop_sof trial 3: tile records never came out: 1 dE, 1 S1, 1 S2, 1 S3
+    [868138.6 ns] ERROR stop_sof trial 3: ENGINE state (0x16) reads 0x00000000, specification gives 0x00000001 (mask 0x00000003)
+
+``reset_commit`` fails in the trials at 6.5 and 10.0 ns. In the trial at 2.5 ns the core sees the reset before the
+held set changes, so that trial passes on both RTLs::
+
+    [272424.1 ns] ERROR reset_commit trial 0: ENGINE state after the control reset in mid-frame (0x16) reads 0x00000000, specification gives 0x00000002 (mask 0x00000003)
+    [364444.1 ns] ERROR reset_commit trial 1: ENGINE state after the control reset in mid-frame (0x16) reads 0x00000000, specification gives 0x00000002 (mask 0x00000003)
+    [759736.2 ns] ERROR reset_commit: 14239 overlay beats never came out (10337 seen)
+
+On the mended RTL the first pairs at edges 7 and 8 are discarded and the three waiting commits are dropped::
+
+    [1336339.5 ns] stop_sof: 3 trials abandoned the first frame, 2 discarded it, 2 processed it whole
+    [1437971.0 ns] reset_commit: trial 0: the waiting commit was dropped
+
+``stop_sof`` joins ``abandon`` and ``reset_commit`` joins ``reset_ctrl`` in both lists, which keeps twelve runs each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Design file
+     - Runs changed
+   * - ``design.json`` (A0)
+     - ``abandon,stop_sof``, ``reset_ctrl,reset_commit``
+   * - ``design_a1.json`` (A1)
+     - ``abandon,stop_sof``, ``a1_reset_ctrl,reset_ctrl,reset_commit``
+
+The two tests run in a second process of the bench, which the main one starts and waits for. Every task is inlined
+into the process that calls it. The main process is one C++ function of about 14 MB, whose compile at ``-O1`` took
+37 minutes on this machine, and with the two tests inside it (15.5 MB) the compile was stopped after 48 minutes
+without an end.
+
+``reset_ctrl`` on the first register block form
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``reset_ctrl`` passes on the RTL of 148fe38 and failed on the first form of the register block mend (2cf8c2b), in
+A0 and in A1. Its last part writes a COMMIT in the first cycle after a control reset and requires ``reg_ack`` at
+the third ``ctrl_clk`` edge (interface specification, section First access after a reset). That form's
+``control_ready`` flop rose one edge after the control domain left reset, so the request was taken at the fourth
+edge. The bench had dropped the request by then, the commit was lost and the engine was never stopped::
+
+    [900076.2 ns] ERROR the commit in the first cycle after control reset was not acknowledged at the third ctrl_clk edge
+    [901355.2 ns] ERROR ENGINE after the sparse frame was stopped (0x16) reads 0x00000006, specification gives 0x00000000 (mask 0x00000007)
+
+The second form (892401f) gates the request with the synchronized control reset itself. The twelve runs of the A0
+list, built the same way outside sign-off (``-O0``) on the RTL of 892401f and the bench of 1120b93, all print
+BENCH PASS, ``reset_ctrl,reset_commit`` and ``abandon,stop_sof`` among them. Sign-off's ``bench``, ``coverage`` and
+``mutants`` have not run on 892401f for either revision.

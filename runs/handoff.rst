@@ -62,7 +62,7 @@ of 1.254 ns at an address pin is sign-off's own, and this extraction gives the s
      - 83
      - 0
      - 0.489 ns, ``u_hist_s2_b`` addr0[3]
-   * - 1.1 final, flow of 7f5e590 (``runs/paths_a0.rpt``)
+   * - 1.1 final, flow of 7f5e590 (``runs/paths_a0.rpt`` of that commit)
      - 83
      - 0
      - 0.455 ns, ``u_acc_c`` addr0[4]
@@ -373,7 +373,7 @@ the names as list elements, and stops with the net's name if one is not found.
 ``make a1-xor``: PASS (358 s). ``clock-check``, ``scan-flush`` and ``reset-x`` on A1 passed (clock 3.783 ns,
 0.548 ns).
 
-``make paths`` (8 threads for extraction, ``runs/paths_a0.rpt`` and ``runs/paths_a1.rpt``), own extraction with
+``make paths`` (8 threads for extraction, ``runs/paths_a0.rpt`` and ``runs/paths_a1.rpt`` of b5257c0), own extraction with
 the sign-off rules:
 
 .. list-table::

@@ -1,0 +1,124 @@
+RTL mends: ENGINE[8] against a start of frame, a COMMIT at a control reset
+===========================================================================
+
+Two faults of the RTL of 148fe38 lost video without a flag (design review rows H17 and H18). In the video input, a
+pair with ``tuser`` in the cycle of an ENGINE[8] stop took the waiting commit without starting a frame; in the
+register block, a COMMIT sampled at the first ``ctrl_clk`` edge of a control reset loaded the held set with the
+working set's reset values, which the core then took. This pass mends both, adds a bench test for each, times
+``scan_en`` to its capture bound in the flow (row H19), and rebuilds A0 and A1. It ends with the mended RTL and
+its bench, but without a layout of that RTL: the layout rebuilt here carries the first form of the register block
+mend, which the bench showed to be late by one edge.
+
+Mends
+-----
+
+- 635ad50, video input: the take of a waiting commit at a start of frame now has the stop term that the start
+  itself had, so the stop wins and the stopped engine takes the commit at the next edge.
+- 2cf8c2b, register block, first form: a ready flip-flop, reset with the control domain, gated the request. It
+  rises one edge after the domain leaves reset, so a COMMIT in the first cycle after a control reset was acknowledged
+  at the fourth ``ctrl_clk`` edge, not the third that the interface specification gives (section First access after
+  a reset); ``reset_ctrl`` fails on it (``bench.rst``).
+- 892401f, register block, second form: the synchronized control reset gates the request directly. It falls with
+  the reset and rises at an edge, so no request is taken during the reset and the first one after it is taken as
+  before.
+
+Bench of the second form
+------------------------
+
+Sign-off's bench build compiles for about 37 minutes at ``-O1``, so the twelve runs of the A0 list were built
+outside sign-off with Verilator at ``-O0`` (clock-gate cell model of the formal checks, the same files and
+plusargs) on the RTL of 892401f and the bench of 1120b93. All twelve print BENCH PASS, ``reset_ctrl,reset_commit``
+and ``abandon,stop_sof`` among them (``list: 2 of 2 tests played, 2 passed``). Under ``xargs -P 7``, the
+``reset_both`` process printed BENCH PASS and then kept writing ``BENCH FAIL`` lines after its ``$finish`` until it
+was stopped; run alone from a shell it ends after BENCH PASS with nothing more. Not run on 892401f: sign-off's
+bench, coverage and mutants, for either revision, and gate-level simulation.
+
+Scan enable in the flow
+-----------------------
+
+The flow cut every path from ``scan_en`` after placement, with the reason that both modes hold it constant, while
+capture bounds it to 11.2 ns without clock latency. The first change (d3a46fc) set that bound from the clock tree
+on and tried to zero ``scan_en``'s late input delays of the functional constraints. OpenSTA can neither replace nor
+unset an input delay with a reference pin, so the bound still counted 7.4 ns of functional input delay, and the
+clock tree stage of that run repaired 11,786 scan enable pins (worst -2.476 ns before repair, -0.515 ns after). The
+run was stopped in global routing. In 0885d4e the functional constraints give ``scan_en``, constant there, no input
+delay, and every flow stage adds the capture bound when it frees the port; ``test_mode``, constant in every mode,
+keeps its cut. An early sign-off run (``signoff run --early``) on the scanned placement with these constraints
+passed ``sdc`` (33 of 33), ``constrained`` (26 of 26, ``scan_en`` timed by set_max_delay alone, as the resets)
+and ``exceptions`` (3 of 3).
+
+A0 flow of 0885d4e
+------------------
+
+Clean clone, one ``make signoff`` call, 8 threads, synthesis from the RTL of 2cf8c2b (the first register block
+form). Stage times::
+
+    1_synth 64 s, 2_1_floorplan 8 s, 2_2_pdn 5 s, 3_1_global_place 1242 s, 3_2_spares 135 s, 3_3_scan 11 s,
+    3_4_detail_place 54 s, 4_cts 287 s, 5_1_grt 477 s, 5_2_route 2641 s, 5_4_eco 1824 s, 5_6_eco 1187 s,
+    5_8_electrical 336 s, 5_10_electrical 324 s, extractions 54 to 58 s each, 6_1_finish 34 s, 6_2_gds 16 s
+
+The flow's own slack: +0.13 ns setup and +0.04 ns hold after the tree, -0.14 and +0.15 ns at global route (no
+overflow, 18.56% of the routing resources), -0.08 and +0.11 ns after the first repair round, +0.35 and +0.14 ns
+after the second and both electrical steps.
+
+``make paths`` on that final and on its A1 (own extraction with the sign-off rules; ``paths_a0.rpt``,
+``paths_a1.rpt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - A0 of f5c9aa1 (1.1)
+     - A0 of 0885d4e
+     - A1 of b765b03
+   * - Worst setup at ss, ``func``; ``capture``
+     - +0.267 ns; +2.878 ns
+     - +0.355 ns; +2.170 ns
+     - +0.354 ns; +2.169 ns
+   * - Worst hold at ff, every mode
+     - +0.122 ns
+     - +0.144 ns
+     - +0.144 ns
+   * - SRAM inputs over 0.3 ns and over 0.5 ns at ss, worst
+     - 85, 0, 0.462 ns
+     - 87, 0, 0.471 ns (``u_hist_s2_b`` addr0[5])
+     - 87, 0, 0.471 ns
+
+The capture figure is ``scan_en`` to ``u_pool/g_kind[2].u_accumulator.capture_valid``: its buffer tree, built by
+the slew repair, ends in ``buf_2`` and ``buf_4`` stages with edges of 0.9 to 1.3 ns and 8.27 ns of delay. The
+bound of 11.2 ns is met by 2.17 ns, so no repair touches it; the 1.1 final's tree took 7.61 ns.
+
+A1 of b765b03
+-------------
+
+``make eco-a1`` on that final first stopped twice, in the put-back of A0 vias that the reroute drops from pins
+that stay on their nets:
+
+- on net117 at (1545.830, 1108.570), whose centred met1 pad came within spacing of ``clock_leaf_758``. c5237b2
+  lets the pad grow to either end alone, then along the via's shorter side; the third form was clear.
+- on ``spare_177_low`` at (621.690, 1226.210), where ``core_read4`` and ``u_regs/_0850_`` stood within spacing of
+  every form. b765b03 puts back the via's li1 enclosure alone on the pin, which restores every layer below mcon.
+
+The third ECO passed: 26 spare cells for change 1 and 23 for change 2, 67 nets changed, 0 violations after detailed
+routing, 136 mcon vias added and 95 removed, one unchanged net rerouted (net117), 3 dropped vias put back (one as
+li1 alone), 0 antenna violations. The synthesis names of change 2 follow the RTL: after each register block form,
+the STATUS decode cells were found again as the only cells with the old cells' truth tables over the same register
+outputs (37dc95a, b3291d0).
+
+Sign-off of these layouts
+-------------------------
+
+Both layouts carry the first register block form, so their bench fails ``reset_ctrl`` and neither can be signed
+off; the whole runs (``--record``, 5 jobs each) were left going for their layout checks. What had finished when
+this record was written:
+
+- A0 (``signoff run signoff/pde.toml``): design 14 of 14, size, structure, equiv 6 of 6, placement 4 of 4 and
+  antenna PASS; lock N/A (clean clone).
+- A1 (``signoff run signoff/pde_a1.toml``): design, size, structure, equiv 6 of 6 and frozen 9 of 9 PASS.
+
+The run of ``signoff run signoff/pde.toml --only bench,coverage,mutants`` on the RTL of 2cf8c2b and the bench of
+1120b93 failed ``bench`` in ``reset_ctrl,reset_commit`` alone (11 of 12 runs passed, ``stop_sof`` among them), and
+``coverage`` and ``mutants`` did not run because of it.
+
+The A0 flow of b3291d0 (the second register block form) was started in a clean clone; it was not finished in this
+pass.
