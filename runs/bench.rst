@@ -452,7 +452,7 @@ edge. The bench had dropped the request by then, the commit was lost and the eng
     [900076.2 ns] ERROR the commit in the first cycle after control reset was not acknowledged at the third ctrl_clk edge
     [901355.2 ns] ERROR ENGINE after the sparse frame was stopped (0x16) reads 0x00000006, specification gives 0x00000000 (mask 0x00000007)
 
-The second form (892401f) gates the request with the synchronized control reset itself. The twelve runs of the A0
-list, built the same way outside sign-off (``-O0``) on the RTL of 892401f and the bench of 1120b93, all print
-BENCH PASS, ``reset_ctrl,reset_commit`` and ``abandon,stop_sof`` among them. Sign-off's ``bench``, ``coverage`` and
+The second form (892401f) gates the request with the synchronized control reset itself. The twelve runs of each
+list, A0 and A1, built the same way outside sign-off (``-O0``) on the RTL of 892401f and the bench of 1120b93, all
+print BENCH PASS, ``reset_ctrl,reset_commit`` and ``abandon,stop_sof`` among them. Sign-off's ``bench``, ``coverage`` and
 ``mutants`` have not run on 892401f for either revision.

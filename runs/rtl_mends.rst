@@ -25,10 +25,12 @@ Mends
 Bench of the second form
 ------------------------
 
-Sign-off's bench build compiles for about 37 minutes at ``-O1``, so the twelve runs of the A0 list were built
-outside sign-off with Verilator at ``-O0`` (clock-gate cell model of the formal checks, the same files and
-plusargs) on the RTL of 892401f and the bench of 1120b93. All twelve print BENCH PASS, ``reset_ctrl,reset_commit``
-and ``abandon,stop_sof`` among them (``list: 2 of 2 tests played, 2 passed``). Under ``xargs -P 7``, the
+Sign-off's bench build compiles for about 37 minutes at ``-O1``, so the twelve runs of each list were built
+outside sign-off with Verilator at ``-O0`` (clock-gate cell model of the formal checks, the same files, defines and
+plusargs) on the RTL of 892401f, A1's with both patches applied by ``make a1-rtl``, and the bench of 1120b93. All
+24 print BENCH PASS, ``reset_ctrl,reset_commit``, ``a1_reset_ctrl,reset_ctrl,reset_commit`` and
+``abandon,stop_sof`` among them (``list: 3 of 3 tests played, 3 passed`` for the A1 reset run), and ``workload``
+gives 1,000 pairs per 1,000 cycles and 19 cycles of overlay latency in both. Under ``xargs -P 7``, the
 ``reset_both`` process printed BENCH PASS and then kept writing ``BENCH FAIL`` lines after its ``$finish`` until it
 was stopped; run alone from a shell it ends after BENCH PASS with nothing more. Not run on 892401f: sign-off's
 bench, coverage and mutants, for either revision, and gate-level simulation.

@@ -99,4 +99,4 @@ rtl mends a1 eco (stopped),c5237b2,make eco-a1 on the A0 final of 0885d4e,,,,,,,
 rtl mends a1 lane,b765b03,"make signoff-a1-lane by hand on the A0 final of 0885d4e",0.354,,0.144,,0,,"26 and 23 spare cells, 67 nets changed, 0 router violations, 3 dropped vias put back (one as li1 alone), 0 antenna; A1 sign-off run left going: design, size, structure, equiv 6/6, frozen 9/9 PASS when recorded"
 rtl mends paths and own checks,b765b03,"make paths, clock-check, floorplan, spares, reset-x on the A0 final of 0885d4e and its A1",0.355,,0.144,,,796573,"A0 func +0.355, capture +2.170, hold +0.144; A1 +0.354, +2.169, +0.144; SRAM inputs 87 over 0.3 ns, 0 over 0.5 ns (worst 0.471); clock 3.784/0.545 ns (A0 and A1); utilization 46.27%; spares 4.22%, farthest 84.5 um; reset-x PASS"
 rtl mends bench (first form),1120b93,"signoff run --only bench,coverage,mutants on the RTL of 2cf8c2b with the new tests",,,,,,,"bench 11 of 12 runs: reset_ctrl,reset_commit fails (first request after a control reset acknowledged one edge late); coverage and mutants did not run"
-rtl mends bench (second form),1120b93,"A0 bench list built with Verilator -O0 outside sign-off, RTL of 892401f",,,,,,,"12 of 12 runs BENCH PASS; stop_sof and reset_commit each fail on the RTL of 148fe38 (23 and 25 checks missed)"
+rtl mends bench (second form),1120b93,"A0 and A1 bench lists built with Verilator -O0 outside sign-off, RTL of 892401f",,,,,,,"12 of 12 runs BENCH PASS in each list; stop_sof and reset_commit each fail on the RTL of 148fe38 (23 and 25 checks missed)"
