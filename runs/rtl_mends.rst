@@ -111,12 +111,19 @@ Sign-off of these layouts
 -------------------------
 
 Both layouts carry the first register block form, so their bench fails ``reset_ctrl`` and neither can be signed
-off; the whole runs (``--record``, 5 jobs each) were left going for their layout checks. What had finished when
-this record was written:
+off; the whole runs (``--record``, 5 jobs each) were left going for their layout checks and ended with the
+session. What had finished:
 
-- A0 (``signoff run signoff/pde.toml``): design 14 of 14, size, structure, equiv 6 of 6, placement 4 of 4 and
-  antenna PASS; lock N/A (clean clone).
-- A1 (``signoff run signoff/pde_a1.toml``): design, size, structure, equiv 6 of 6 and frozen 9 of 9 PASS.
+- A0 (``signoff run signoff/pde.toml``): design 14 of 14, size, structure, equiv 6 of 6, placement 4 of 4,
+  antenna, crossings 12 of 12, lvs 11 of 11 and drc 3 of 3 PASS; coverage ERROR (1 of 2 items: its run of the
+  bench of that commit, whose ``reset_ctrl`` fails on this RTL); lock N/A (clean clone). The bench, slack and the
+  other checks had not reported.
+- Own checks on the A0 final, run by hand in the clone: clock-check (3.784 ns, 0.545 ns), floorplan (46.27%,
+  aspect 1.500), spares (4.22% of 796,573 um2, farthest logic cell 84.5 um, quantizer group complete), reset-x and
+  scan-flush (8 chains, 1,584 or 1,585 flip-flops on each core chain and 212 on chain 7, 11,303 in all) pass;
+  clock-check on the A1 final gives the same 3.784 ns and 0.545 ns.
+- A1 (``signoff run signoff/pde_a1.toml``): design, size, structure, equiv 6 of 6, frozen 9 of 9, crossings 12 of
+  12 and antenna PASS; drc and lvs had not reported, and the XOR below mcon did not run.
 
 The run of ``signoff run signoff/pde.toml --only bench,coverage,mutants`` on the RTL of 2cf8c2b and the bench of
 1120b93 failed ``bench`` in ``reset_ctrl,reset_commit`` alone (11 of 12 runs passed, ``stop_sof`` among them), and

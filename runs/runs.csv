@@ -94,9 +94,9 @@ a1 c2 coverage and mutants,8f4d5bf,signoff run --only lock design bench coverage
 1.1 signoff a0 layout checks,b5257c0,"signoff run signoff/pde.toml --only (layout and timing checks) --record on the A0 final of f5c9aa1",0.267,,0.122,,0,793925,"SIGNOFF PARTIAL, 17 of 17 passed: lock placement grid crossings macros parasitics electrical 28/28 slack 66/66 corners exceptions clocks 24/24 (ctrl_clk port skew within 0.6 ns) sdc constrained routing rtl lvs 11/11 drc 3/3; 2,746 s at 6 jobs; 11 figures recorded"
 rtl mends first flow (stopped),d3a46fc,"make signoff from a clean clone of 16949ff, stopped by hand in global routing",-0.51,-2152.58,0.04,,,,"clock tree stage: the scan_en bound still counted 7.4 ns of functional input delay (an input delay with a reference pin can be neither replaced nor unset), 11,786 scan enable pins repaired (-2.476 ns before, -0.515 ns after)"
 rtl mends early,0885d4e,"signoff run --early on the scanned placement of the first flow, with the constraints of 0885d4e",,,,,,,"sdc 33/33, constrained 26/26 (scan_en timed by set_max_delay alone), exceptions 3/3 PASS"
-rtl mends clean clone,0885d4e,"make signoff from a clean clone (A0 flow, then both lanes)",0.35,0.00,0.14,0,,796573,"A0 flow 8,870 s with the first register block form (2cf8c2b); global route no overflow; A1 lane failed in the ECO (dropped via on net117, mended in c5237b2); A0 whole sign-off run left going: design, size, structure, equiv 6/6, placement 4/4, antenna PASS when recorded"
+rtl mends clean clone,0885d4e,"make signoff from a clean clone (A0 flow, then both lanes)",0.35,0.00,0.14,0,,796573,"A0 flow 8,870 s with the first register block form (2cf8c2b); global route no overflow; A1 lane failed in the ECO (dropped via on net117, mended in c5237b2); A0 whole sign-off run stopped at the session's end after design, size, structure, equiv 6/6, placement 4/4, antenna, crossings 12/12, lvs 11/11, drc 3/3 PASS and coverage ERROR (bench of that commit fails reset_ctrl on this RTL)"
 rtl mends a1 eco (stopped),c5237b2,make eco-a1 on the A0 final of 0885d4e,,,,,,,"stopped: the dropped via on spare_177_low had other met1 within spacing of every pad form (mended in b765b03)"
-rtl mends a1 lane,b765b03,"make signoff-a1-lane by hand on the A0 final of 0885d4e",0.354,,0.144,,0,,"26 and 23 spare cells, 67 nets changed, 0 router violations, 3 dropped vias put back (one as li1 alone), 0 antenna; A1 sign-off run left going: design, size, structure, equiv 6/6, frozen 9/9 PASS when recorded"
+rtl mends a1 lane,b765b03,"make signoff-a1-lane by hand on the A0 final of 0885d4e",0.354,,0.144,,0,,"26 and 23 spare cells, 67 nets changed, 0 router violations, 3 dropped vias put back (one as li1 alone), 0 antenna; A1 sign-off run stopped at the session's end after design, size, structure, equiv 6/6, frozen 9/9, crossings 12/12, antenna PASS; drc, lvs and the XOR not reported"
 rtl mends paths and own checks,b765b03,"make paths, clock-check, floorplan, spares, reset-x on the A0 final of 0885d4e and its A1",0.355,,0.144,,,796573,"A0 func +0.355, capture +2.170, hold +0.144; A1 +0.354, +2.169, +0.144; SRAM inputs 87 over 0.3 ns, 0 over 0.5 ns (worst 0.471); clock 3.784/0.545 ns (A0 and A1); utilization 46.27%; spares 4.22%, farthest 84.5 um; reset-x PASS"
 rtl mends bench (first form),1120b93,"signoff run --only bench,coverage,mutants on the RTL of 2cf8c2b with the new tests",,,,,,,"bench 11 of 12 runs: reset_ctrl,reset_commit fails (first request after a control reset acknowledged one edge late); coverage and mutants did not run"
 rtl mends bench (second form),1120b93,"A0 and A1 bench lists built with Verilator -O0 outside sign-off, RTL of 892401f",,,,,,,"12 of 12 runs BENCH PASS in each list; stop_sof and reset_commit each fail on the RTL of 148fe38 (23 and 25 checks missed)"
