@@ -84,7 +84,7 @@ reason = "each reset is asserted asynchronously and released through the two-sta
 
 # Raw resets in capture
 # test_mode bypasses both reset synchronizers, so in capture each raw reset reaches its own reset net, the other
-# domain's alive synchronizer and the enables of eight clock gates directly.
+# domain's alive synchronizer, the enables of clock gates and the register port's request decode directly.
 [[crossing]]
 scheme = "other"
 from = ["core_rst_n", "ctrl_rst_n"]
