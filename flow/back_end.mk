@@ -28,6 +28,9 @@ export ROUTE_HOLD_MARGIN = 0.2
 export ECO_SETUP_MARGIN = 0.25
 export ECO_HOLD_MARGIN = 0.11
 export CLOCK_TRIM_TARGET = 3.9
+# The last electrical step trims the branches later than the earliest core clock sink by more than this (0.6 ns
+# allowed by the specification, 50 ps kept for sign-off)
+export CLOCK_SKEW_TRIM = 0.55
 # Setup slack that the repair rounds keep on the paths into the overlay code register (6.5 ns asked, 0.1 margin)
 export QUANTIZER_RESERVE = 6.6
 
@@ -138,7 +141,7 @@ $(RESULTS)/5_eco_3.odb: $(RESULTS)/5_eco_2.odb $(RESULTS)/5_eco_3.hash
 # the net of u_hist_s2_b addr0[6], which came out at 0.623 ns against its 0.5 ns. With nothing to change, the
 # second step writes the database as it read it.
 $(RESULTS)/5_eco.hash: FORCE
-	$(call input_hash,flow/eco.tcl flow/macro_edge.tcl flow/held_nets.tcl $(COMMON),$(KIT_VARS) $(ROUTE_END_ITERATION) $(RCX_RULES_MAX) $(RCX_RULES_MIN) $(THREADS))
+	$(call input_hash,flow/eco.tcl flow/macro_edge.tcl flow/held_nets.tcl $(COMMON),$(KIT_VARS) $(ROUTE_END_ITERATION) $(RCX_RULES_MAX) $(RCX_RULES_MIN) $(CLOCK_SKEW_TRIM) $(THREADS))
 
 $(RESULTS)/5_eco.odb: $(RESULTS)/5_eco_3.odb $(RESULTS)/5_eco.hash
 	$(call run_stage,5_9_extract,ECO_STEP=extract ECO_FROM=5_eco_3 $(OPENROAD) flow/eco.tcl)

@@ -229,20 +229,42 @@ proc upsize_violators {} {
 # Speed up the latest core clock branches
 # The tree is balanced on placement parasitics, and the routed wires left a few branches of delay cells late
 # (4.10 ns at global route against 3.99 ns at the tree stage). Each sink later than the target takes the first
-# delay or balance cell on its way from the region driver one step faster along the ladder.
-# The electrical step after the last round changes no clock cell.
+# delay or balance cell on its way from the region driver one step faster along the ladder. In the repair rounds
+# the target is the insertion CLOCK_TRIM_TARGET. The last electrical step (into 5_eco) takes as target the
+# earliest sink's arrival plus CLOCK_SKEW_TRIM, for the skew: the tree builder balances gated branches with delay
+# cells coarsely, and on the final of 04a31d7 the branch of u_csf/g_stage[4].held[16..19] (clock gate clone,
+# clkdlybuf4s15_1, clkbuf_8) ended 0.620 ns after the earliest spare flip-flop, with insertion 3.846 ns. The
+# other electrical step changes no clock cell.
 sta::worst_slack_cmd max
 set ladder $::env(CTS_BALANCE_LADDER)
 set trimmed [dict create]
+set arrivals {}
 foreach pin [get_pins -of_objects [all_registers -clock core_clk] -filter "is_clock==1"] {
     set vertex [lindex [$pin vertices] 0]
-    set latest 0
+    set latest ""
     set paths [$vertex path_iterator rise max]
     while {[$paths has_next]} {
-        set latest [expr {max($latest, [[$paths next] arrival] * 1e9)}]
+        set time [expr {[[$paths next] arrival] * 1e9}]
+        if {$latest eq "" || $time > $latest} {
+            set latest $time
+        }
     }
     $paths finish
-    if {$latest <= $::env(CLOCK_TRIM_TARGET) || $::env(ECO_STEP) eq "electrical"} {
+    if {$latest ne ""} {
+        lappend arrivals [list $pin $latest]
+    }
+}
+set skew_step [expr {$::env(ECO_STEP) eq "electrical" && $::env(ECO_TO) eq "5_eco"}]
+if {$skew_step} {
+    set earliest [tcl::mathfunc::min {*}[lmap entry $arrivals {lindex $entry 1}]]
+    set trim_target [expr {$earliest + $::env(CLOCK_SKEW_TRIM)}]
+    puts [format "Clock trim: earliest sink %.3f ns, target %.3f ns" $earliest $trim_target]
+} else {
+    set trim_target $::env(CLOCK_TRIM_TARGET)
+}
+foreach entry $arrivals {
+    lassign $entry pin latest
+    if {$latest <= $trim_target || ($::env(ECO_STEP) eq "electrical" && !$skew_step)} {
         continue
     }
     set iterm [sta::sta_to_db_pin $pin]
