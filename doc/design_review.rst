@@ -357,8 +357,8 @@ the test or run that covers it. Bench runs are selected with ``+test=NAME``.
        (enable 0, 1920 by 1080). The core, not yet aware of the reset and with an earlier commit pending, took it
        and stopped in mid-frame. The same open request also loaded the held access
      - serious
-     - The register block takes no request while the control domain is in reset (a ready flip-flop reset with it),
-       so no crossing register loads during the reset
+     - The register block takes no request while the control domain is in reset (the synchronized control reset
+       gates the request), so no crossing register loads during the reset
      - Bench test for a COMMIT at the start of a control reset (``runs/bench.rst``)
    * - H19
      - The flow cut every path from ``scan_en`` after placement, with the reason that both modes hold it constant;
@@ -366,4 +366,4 @@ the test or run that covers it. Bench runs are selected with ``+test=NAME``.
      - minor
      - The functional constraints give ``scan_en``, constant there, no input delay, and every flow stage times it
        to the capture bound without clock latency; only ``test_mode``, constant in every mode, keeps its cut
-     - Sign-off ``slack`` in capture on the final of the new flow (``runs/handoff.rst``)
+     - Sign-off ``slack`` in capture on the final of the new flow (``runs/rtl_mends.rst``)

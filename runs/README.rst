@@ -35,8 +35,8 @@ rests on that model with a 10% derate and is an estimate.
      - Release 1.1: SRAM input slew, pin pitch, port buffers, the capture mode and the repair margins, with the
        final database of the 1.1 flow and its open misses
    * - ``rtl_mends.rst``
-     - The mends of rows H17 and H18 and their bench tests, the ``scan_en`` bound in the flow, the A0 final of
-       0885d4e with its A1, and the sign-off runs on them
+     - The mends of rows H17 and H18 and their bench tests, the ``scan_en`` bound in the flow, the A0 finals of
+       0885d4e (with its A1) and of 04a31d7 (the mended RTL), and the sign-off runs on them
    * - ``paths_a0.rpt``, ``paths_a1.rpt``, ``paths_a0_before.rpt``
-     - Worst path excerpts and the SRAM input slew table of the A0 final of 0885d4e and its A1 of b765b03, and of
-       release 1.0's A0 (``make paths``)
+     - Worst path excerpts and the SRAM input slew table of the A0 final of 04a31d7, of the A1 of b765b03 (on the
+       A0 final of 0885d4e), and of release 1.0's A0 (``make paths``)

@@ -131,3 +131,83 @@ The run of ``signoff run signoff/pde.toml --only bench,coverage,mutants`` on the
 
 The A0 flow of b3291d0 (the second register block form) was started in a clean clone; it was not finished in this
 pass.
+
+A0 flow of the mended RTL (04a31d7)
+-----------------------------------
+
+One ``make signoff`` call in the working tree with an empty build folder, 8 threads, synthesis from the RTL of
+892401f with the flow and constraints of 04a31d7. The signoff command's ``bench``, ``coverage`` and ``mutants``
+of both revisions ran beside it (``signoff run --only lock,design,bench,coverage,mutants``, 4 jobs each). Stage
+times, on a machine that routed about half as fast as the one of 0885d4e::
+
+    1_synth 156 s, 2_1_floorplan 18 s, 2_2_pdn 12 s, 3_1_global_place 2186 s, 3_2_spares 242 s, 3_3_scan 21 s,
+    3_4_detail_place 104 s, 4_cts 463 s, 5_1_grt 870 s, 5_2_route 5597 s, 5_4_eco 3412 s, 5_6_eco 1697 s,
+    5_8_electrical 846 s, 5_10_electrical 85 s, extractions 80 to 89 s each, 6_1_finish 58 s, 6_2_gds 43 s
+
+The synthesis names of A1 change 2 (``_1243_`` nor2_2, ``_1226_`` inv_1, ``_1469_`` nand2_1 in ``u_regs``) stand
+in this netlist as in that of b3291d0. The floorplan follows the synthesized area, so the core is 3218.6 by
+2146.1 um and ``make`` wrote new feed points into ``signoff/pde.sources.toml``.
+
+The flow's own slack: +0.13 ns setup and +0.04 ns hold after the tree, -0.10 and +0.17 ns at global route (no
+overflow, 18.65% of the routing resources), -0.01 and +0.15 ns after the first repair round, +0.25 and +0.15 ns
+after the second, +0.50 and +0.15 ns after both electrical steps.
+
+``make paths-a0`` on that final (own extraction with the sign-off rules; ``paths_a0.rpt``): setup +0.499 ns at
+ss in ``func``, +5.230 ns in ``shift`` and +1.590 ns in ``capture`` (``scan_en`` to
+``u_pool/g_kind[0].u_accumulator.g_max.entry_max[468]``); hold +0.149 ns at ff in every mode; SRAM inputs 86 over
+0.3 ns, 0 over 0.5 ns, worst 0.468 ns (``u_hist_s2_b`` addr0[4]).
+
+Own checks on that final, run by hand beside the sign-off run:
+
+- ``clock-check`` FAILS: insertion 3.846 ns (limit 4.0 ns) passes, skew 0.620 ns misses the 0.6 ns limit by
+  20 ps. The earliest sinks are spare flip-flops on leaves of their own (``spare_139_flop`` 3.226 ns); the latest
+  are the four registers ``u_csf/g_stage[4].held[16..19]`` at 3.846 ns. Their branch runs from
+  ``clock_region_buffer_100`` through the clock gate clone ``u_csf/g_stage[4].u_gate/u_cell_clone_782`` (0.357
+  ns), the tree builder's balancing cell ``clock_delay_buffer_123`` (``clkdlybuf4s15_1``, 0.427 ns) and
+  ``clock_leaf_buffer_994`` (``clkbuf_8``, 0.254 ns). The neighbouring stage 5 branch, built the same way, ends at
+  3.768 ns. Next come ``clock_leaf_1374`` at 3.822 ns and ``clock_leaf_1372`` at 3.783 ns, and every other sink
+  arrives by 3.775 ns. The 0885d4e final had 0.545 ns of skew, with another netlist and so another tree; the tree
+  builder balances gated against free branches coarsely, with delay cells such as this one.
+- floorplan: starting utilization 46.28% with macros counted, aspect 1.500, every check passes.
+- spares: 4.11% of 794,039 um2 of cells, farthest logic cell 83.2 um from a spare, the quantizer group complete.
+- ``reset-x`` passes (RESET XCHECK PASS).
+- ``scan-flush`` passes: 8 chains, 1,582 or 1,583 flip-flops on each core chain and 211 on chain 7, 11,289 in all.
+
+The A1 lane (``make eco-a1`` inside ``make signoff``) stopped after 487 s. The ECO had connected its spare cells
+(67 nets changed, 28 of them unwired, 0 new pins without an A0 access point); then detailed routing stopped with
+DRT-1231, "Pin u_regs/curve_address[7]$_DFF_PN0_/RESET_B does not have access point". That pin is on
+``net9852``, which the ECO does not change; the reset branch to which change 2 adds ``sum_reset`` is ``net9883``.
+So there is no A1 of this RTL, and none of the A1 lane's checks ran.
+
+Sign-off runs:
+
+- ``signoff run signoff/pde.toml --only lock,design,bench,coverage,mutants`` on the mended RTL and the bench of
+  1120b93: lock 2 of 2, design 14 of 14, bench 16 of 16, coverage 3 of 3 (lines 100%, branches 98.9%), mutants 2
+  of 2 (29 of 30 caught, 96.7%; control 20 of 20) PASS; verdict PARTIAL, since the option leaves the other checks
+  out. Survivor 17 is the same mutant as in release 1.1 (``rtl/tile_pooling.sv``, a constant bit of
+  ``sample_entry``). Workload: 1,000 pairs per 1,000 cycles, 19 cycles of overlay latency. Each of bench,
+  coverage and mutants took about 3 h 55 min of wall time beside the flow.
+- The same run of ``signoff/pde_a1.toml`` had passed lock and design and was in bench when the session stopped.
+- The whole A0 run (``signoff run signoff/pde.toml --record`` in ``make signoff``) had passed lock, design,
+  size and structure (7 of 7) and given N/A for rebuilt and frozen, and was still running when the session stopped.
+
+Core clock skew trim in the last electrical step
+------------------------------------------------
+
+The repair rounds already trimmed delay cells of branches later than the insertion target (3.9 ns), and the
+electrical steps changed no clock cell, so nothing judged the skew after the tree. The flow change of this pass
+makes the last electrical step (into ``5_eco``) trim each branch that ends more than ``CLOCK_SKEW_TRIM`` (0.55 ns)
+after the earliest core clock sink: its first delay or balance cell goes one step faster along the tree's ladder.
+
+Trial, by hand outside ``make``: that step of the changed ``flow/eco.tcl`` on a copy of the ``5_eco_3`` database
+and its extraction from the flow of 04a31d7 (8 threads), then ``flow/finish.tcl``, ``scripts/check_clock.tcl`` and
+``scripts/path_reports.tcl`` on the result, in a scratch results folder. The step put the earliest sink at 3.226
+ns (target 3.776 ns) and trimmed 3 delay cells; 87 nets were rerouted, with 0 violations after detailed routing
+and 0 antenna violations. ``clock-check``: insertion 3.776 ns, skew 0.550 ns, both within their limits (latest
+sinks ``u_pool/g_kind[0].u_accumulator.operand_*`` at 3.771 ns and spare flip-flops at 3.776 ns). Paths: setup
++0.499 ns (``func``), +5.230 ns (``shift``), +1.585 ns (``capture``), hold +0.149 ns in every mode, SRAM inputs 86
+over 0.3 ns, 0 over 0.5 ns, worst 0.468 ns; that is, as on the untrimmed final but for capture (+1.590 ns there).
+
+The change alters ``flow/eco.tcl``, which every repair stage hashes, so the next ``make`` redoes the stages from
+``5_3_extract``; the rounds before the last step are unchanged in logic. No sign-off run has judged a trimmed
+final, and the A1 ECO on such a final has not run.

@@ -100,3 +100,8 @@ rtl mends a1 lane,b765b03,"make signoff-a1-lane by hand on the A0 final of 0885d
 rtl mends paths and own checks,b765b03,"make paths, clock-check, floorplan, spares, reset-x on the A0 final of 0885d4e and its A1",0.355,,0.144,,,796573,"A0 func +0.355, capture +2.170, hold +0.144; A1 +0.354, +2.169, +0.144; SRAM inputs 87 over 0.3 ns, 0 over 0.5 ns (worst 0.471); clock 3.784/0.545 ns (A0 and A1); utilization 46.27%; spares 4.22%, farthest 84.5 um; reset-x PASS"
 rtl mends bench (first form),1120b93,"signoff run --only bench,coverage,mutants on the RTL of 2cf8c2b with the new tests",,,,,,,"bench 11 of 12 runs: reset_ctrl,reset_commit fails (first request after a control reset acknowledged one edge late); coverage and mutants did not run"
 rtl mends bench (second form),1120b93,"A0 and A1 bench lists built with Verilator -O0 outside sign-off, RTL of 892401f",,,,,,,"12 of 12 runs BENCH PASS in each list; stop_sof and reset_commit each fail on the RTL of 148fe38 (23 and 25 checks missed)"
+rtl mends a0 flow,04a31d7,"make signoff from an empty build folder: A0 flow, RTL of 892401f",0.50,,0.15,0,0,794039,"flow's own slack after both electrical steps; global route without overflow (18.65%); stages 16,145 s; the whole sign-off run was stopped after lock, design, size, structure PASS"
+rtl mends a0 paths and own checks,04a31d7,"make paths-a0, clock-check, floorplan, spares, reset-x, scan-flush on the A0 final",0.499,,0.149,,,794039,"capture +1.590, shift +5.230; SRAM inputs 86 over 0.3 ns, 0 over 0.5 ns (worst 0.468); clock 3.846 ns, skew 0.620 ns FAIL; utilization 46.28%; spares 4.11%, farthest 83.2 um; reset-x PASS; scan-flush PASS (8 chains, 11,289 flip-flops)"
+rtl mends a1 eco (stopped),04a31d7,make eco-a1 in make signoff on the A0 final of 04a31d7,,,,,,,"stopped: DRT-1231 at u_regs/curve_address[7]$_DFF_PN0_/RESET_B (net9852, which the ECO does not change); 67 nets changed before the route"
+rtl mends sources a0,04a31d7,"signoff run signoff/pde.toml --only lock,design,bench,coverage,mutants",,,,,,,"lock, design, bench 16/16, coverage 3/3 (lines 100%, branches 98.9%), mutants 2/2 (29 of 30, control 20 of 20) PASS; verdict PARTIAL by the option"
+rtl mends clock skew trim (trial),04a31d7,"last electrical step of the changed flow/eco.tcl by hand on the 5_eco_3 of 04a31d7, then finish, clock check and make paths' script",0.499,,0.149,,0,,"3 delay cells one step faster, 87 nets rerouted, 0 router violations, 0 antenna; clock 3.776 ns, skew 0.550 ns PASS; capture +1.585; SRAM 86 over 0.3 ns, 0 over 0.5 ns"
