@@ -231,10 +231,9 @@ proc upsize_violators {} {
 # (4.10 ns at global route against 3.99 ns at the tree stage). Each sink later than the target takes the first
 # delay or balance cell on its way from the region driver one step faster along the ladder. In the repair rounds
 # the target is the insertion CLOCK_TRIM_TARGET. The last electrical step (into 5_eco) takes as target the
-# earliest sink's arrival plus CLOCK_SKEW_TRIM, for the skew: the tree builder balances gated branches with delay
-# cells coarsely, and on the final of 04a31d7 the branch of u_csf/g_stage[4].held[16..19] (clock gate clone,
-# clkdlybuf4s15_1, clkbuf_8) ended 0.620 ns after the earliest spare flip-flop, with insertion 3.846 ns. The
-# other electrical step changes no clock cell.
+# earliest sink's arrival plus CLOCK_SKEW_TRIM, for the skew, since the tree builder balances gated branches with
+# delay cells coarsely and the routed wires can leave a gated branch late. The other electrical step changes no
+# clock cell.
 sta::worst_slack_cmd max
 set ladder $::env(CTS_BALANCE_LADDER)
 set trimmed [dict create]
