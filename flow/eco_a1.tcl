@@ -7,6 +7,22 @@ proc progress {message} {
     puts [format "ECO A1 %5d s: %s" [expr {[clock seconds] - $::start_time}] $message]
 }
 
+# Nets that an earlier attempt of this stage unwires before routing (see the detailed route below)
+# The first attempt starts with none; each later one is this script run again in a new session, with the list
+# that the earlier attempts wrote, so that a stage of the same inputs makes the same attempts.
+set attempt [expr {[info exists ::env(ECO_A1_ATTEMPT)] ? $::env(ECO_A1_ATTEMPT) : 1}]
+set cleared_file $results/eco_a1_cleared.txt
+if {$attempt == 1} {
+    file delete $cleared_file
+}
+set cleared {}
+if {[file exists $cleared_file]} {
+    set channel [open $cleared_file]
+    set cleared [split [string trim [read $channel]] "\n"]
+    close $channel
+}
+progress "attempt $attempt, [llength $cleared] unchanged nets to unwire: $cleared"
+
 # Hold every pin that A0 reaches to the via that A0 put there
 # The router may reach a pin through any of its access points, and a via at another point moves its li1 pad, which
 # can then reach past the cell's own li1, a change below mcon. A copy of the start database therefore gives each
@@ -859,6 +875,19 @@ dict for {name net} $dirty {
 }
 progress "[dict size $dirty] nets changed, $unwired of them unwired: [join [dict keys $dirty] { }]"
 
+# Take the wires off the unchanged nets on which an earlier attempt stopped
+set rerouted $dirty
+foreach name $cleared {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        error "net $name, unwired after an earlier attempt, is not in the database"
+    }
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    dict set rerouted $name $net
+}
+
 # Give each newly connected pin the access point that A0 uses on the same pin of a like cell
 # The router runs without its pin access step and keeps every access point of A0, because a new one moves the
 # li1 pad of a via, and that pad can reach beyond the cell's own li1, a change below mcon (seen on a spare
@@ -935,7 +964,7 @@ set li1 [[ord::get_db_tech] findLayer li1]
 set met1 [[ord::get_db_tech] findLayer met1]
 set met2 [[ord::get_db_tech] findLayer met2]
 set added_guides 0
-dict for {name net} $dirty {
+dict for {name net} $rerouted {
     # A net left with one pin (a spare's tie net whose loads the patch took) has no guides and is not routed
     if {[$net getWire] ne "NULL" || [llength [$net getGuides]] == 0
         || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
@@ -1018,9 +1047,46 @@ progress "$fills fill shapes removed"
 # H-tree nets are held as routed (flow/held_nets.tcl), as in the repair rounds of A0. Holding every unchanged net
 # as well, with the first form of the hold, left 22 met1 shorts and spacing markers that the router could not clear
 # on an earlier A0 layout, where holding the tree alone routed clean; the mcon report below names any unchanged net whose vias moved.
-set held [hold_nets [rule_nets $dirty]]
-detailed_route -output_drc $results/reports/eco_a1_drc.rpt -droute_end_iter $::env(ROUTE_END_ITERATION) \
-    -no_pin_access -verbose 1
+#
+# The router stops with DRT-1231 where a worker rips up an unchanged net whose routing meets a pin in the worker's
+# box while every access point of that pin lies outside it, since the held access classes above give a pin only the
+# points that A0 used. On the A0 final of 04a31d7 it stopped so in its second optimization iteration on
+# u_regs/curve_address[7]$_DFF_PN0_/RESET_B, which A0 reaches in met1 alone. A net routed anew ends at access
+# points and is not cut so. Such a stop therefore notes the pin's net, and the stage runs again in a new session,
+# since the router keeps its own copy of the design between calls, with that net unwired as well; at most
+# ECO_A1_ATTEMPTS attempts in all.
+set held [hold_nets [rule_nets $rerouted]]
+utl::teeStringBegin
+set failed [catch {
+    detailed_route -output_drc $results/reports/eco_a1_drc.rpt -droute_end_iter $::env(ROUTE_END_ITERATION) \
+        -no_pin_access -verbose 1
+} message]
+set route_log [utl::teeStringEnd]
+if {$failed} {
+    if {![regexp {DRT-1231\] Pin (\S+)/([^/\s]+) does not have access point} $route_log -> inst_name term_name]} {
+        error "detailed route stopped: $message"
+    }
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL" || [set iterm [$inst findITerm $term_name]] eq "NULL" || [$iterm getNet] eq "NULL"} {
+        error "detailed route stopped on $inst_name/$term_name, which has no net in the database"
+    }
+    set name [[$iterm getNet] getName]
+    if {$name in $cleared || [dict exists $dirty $name]} {
+        error "detailed route stopped on $inst_name/$term_name of net $name, which this attempt routed anew"
+    }
+    set limit [expr {[info exists ::env(ECO_A1_ATTEMPTS)] ? $::env(ECO_A1_ATTEMPTS) : 6}]
+    if {$attempt >= $limit} {
+        error "detailed route stopped on $inst_name/$term_name of net $name after $attempt attempts"
+    }
+    set channel [open $cleared_file a]
+    puts $channel $name
+    close $channel
+    progress "detailed route stopped on $inst_name/$term_name: attempt [expr {$attempt + 1}] unwires net $name too"
+    set ::env(ECO_A1_ATTEMPT) [expr {$attempt + 1}]
+    set status [catch {exec openroad -no_init -no_splash -exit -threads [ord::thread_count] [info script] \
+        >@ stdout 2>@ stderr} message]
+    exit [expr {$status ? 1 : 0}]
+}
 release_nets $held
 set channel [open $results/reports/eco_a1_drc.rpt]
 set markers [regexp -all -line {^\s*violation type} [read $channel]]
