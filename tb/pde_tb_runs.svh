@@ -56,26 +56,26 @@
 
   task automatic run_selected();
     case (test_name)
-      "workload":   run_workload();
-      "params":     run_params();
-      "commit":     run_commit();
-      "curve":      run_curve();
-      "size_err":   run_size_err();
-      "queue_full": run_queue_full();
-      "reset_core": run_reset_core();
-      "reset_ctrl": run_reset_ctrl();
-      "reset_both": run_reset_both();
-      "edges":      run_edges();
-      "abandon":    run_abandon();
-      "stops":      run_stops();
-      "stop_sof":     run_in_second_process(1);
-      "reset_commit": run_in_second_process(2);
-      "a1_round":      run_a1_round();
-      "a1_flag":       run_a1_flag();
-      "a1_clear":      run_a1_clear();
-      "a1_reset_core": run_a1_reset_core();
-      "a1_reset_ctrl": run_a1_reset_ctrl();
-      default:      fail($sformatf("no run named '%s'", test_name));
+      "workload":      run_in_process(1);
+      "params":        run_in_process(2);
+      "commit":        run_in_process(3);
+      "curve":         run_in_process(4);
+      "size_err":      run_in_process(5);
+      "queue_full":    run_in_process(6);
+      "reset_core":    run_in_process(7);
+      "reset_ctrl":    run_in_process(8);
+      "reset_both":    run_in_process(9);
+      "edges":         run_in_process(10);
+      "abandon":       run_in_process(11);
+      "stops":         run_in_process(12);
+      "stop_sof":      run_in_process(13);
+      "reset_commit":  run_in_process(14);
+      "a1_round":      run_in_process(15);
+      "a1_flag":       run_in_process(16);
+      "a1_clear":      run_in_process(17);
+      "a1_reset_core": run_in_process(18);
+      "a1_reset_ctrl": run_in_process(19);
+      default:         fail($sformatf("no run named '%s'", test_name));
     endcase
   endtask
 
@@ -1235,28 +1235,114 @@
     reg_check(ADDR_CTRL_STATUS, 32'h0, 32'h701, "reset_commit: CTRL_STATUS");
   endtask
 
-  // Second test process
+  // Test processes
   // Every task is inlined into the process that calls it, and the C++ compiler's time on that one function grows much
-  // faster than its size, so these tests run in a process of their own, which the main one waits for.
-  int second_requested = 0;
-  int second_finished  = 0;
-  int second_test      = 0;
+  // faster than its size, so each test runs in a process of its own, which the main one starts and waits for.
+  int test_requested = 0;
+  int test_finished  = 0;
+  int test_index     = 0;
+
+  task automatic run_in_process(input int index);
+    test_index = index;
+    test_requested++;
+    wait (test_finished == test_requested);
+  endtask
 
   initial forever begin
-    wait (second_requested != second_finished);
-    case (second_test)
-      1: run_stop_sof();
-      2: run_reset_commit();
-      default: fail($sformatf("no test %0d in the second process", second_test));
-    endcase
-    second_finished = second_requested;
+    wait (test_requested != test_finished && test_index == 1);
+    run_workload();
+    test_finished = test_requested;
   end
-
-  task automatic run_in_second_process(input int test);
-    second_test = test;
-    second_requested++;
-    wait (second_finished == second_requested);
-  endtask
+  initial forever begin
+    wait (test_requested != test_finished && test_index == 2);
+    run_params();
+    test_finished = test_requested;
+  end
+  initial forever begin
+    wait (test_requested != test_finished && test_index == 3);
+    run_commit();
+    test_finished = test_requested;
+  end
+  initial forever begin
+    wait (test_requested != test_finished && test_index == 4);
+    run_curve();
+    test_finished = test_requested;
+  end
+  initial forever begin
+    wait (test_requested != test_finished && test_index == 5);
+    run_size_err();
+    test_finished = test_requested;
+  end
+  initial forever begin
+    wait (test_requested != test_finished && test_index == 6);
+    run_queue_full();
+    test_finished = test_requested;
+  end
+  initial forever begin
+    wait (test_requested != test_finished && test_index == 7);
+    run_reset_core();
+    test_finished = test_requested;
+  end
+  initial forever begin
+    wait (test_requested != test_finished && test_index == 8);
+    run_reset_ctrl();
+    test_finished = test_requested;
+  end
+  initial forever begin
+    wait (test_requested != test_finished && test_index == 9);
+    run_reset_both();
+    test_finished = test_requested;
+  end
+  initial forever begin
+    wait (test_requested != test_finished && test_index == 10);
+    run_edges();
+    test_finished = test_requested;
+  end
+  initial forever begin
+    wait (test_requested != test_finished && test_index == 11);
+    run_abandon();
+    test_finished = test_requested;
+  end
+  initial forever begin
+    wait (test_requested != test_finished && test_index == 12);
+    run_stops();
+    test_finished = test_requested;
+  end
+  initial forever begin
+    wait (test_requested != test_finished && test_index == 13);
+    run_stop_sof();
+    test_finished = test_requested;
+  end
+  initial forever begin
+    wait (test_requested != test_finished && test_index == 14);
+    run_reset_commit();
+    test_finished = test_requested;
+  end
+  initial forever begin
+    wait (test_requested != test_finished && test_index == 15);
+    run_a1_round();
+    test_finished = test_requested;
+  end
+  initial forever begin
+    wait (test_requested != test_finished && test_index == 16);
+    run_a1_flag();
+    test_finished = test_requested;
+  end
+  initial forever begin
+    wait (test_requested != test_finished && test_index == 17);
+    run_a1_clear();
+    test_finished = test_requested;
+  end
+  initial forever begin
+    wait (test_requested != test_finished && test_index == 18);
+    run_a1_reset_core();
+    test_finished = test_requested;
+  end
+  initial forever begin
+    wait (test_requested != test_finished && test_index == 19);
+    run_a1_reset_ctrl();
+    test_finished = test_requested;
+  end
 
   // Return the run state to its values at time 0
   task automatic clear_run_state();
