@@ -12,7 +12,10 @@ change change1_rounding
 # thirds of the way to the group, with the spare diode of its cluster at its inputs; with the relay halfway, the
 # relay's output broke the met2 limit at the group (ratio 435).
 gate round_relay and2_1 {A @u_diff/de_value[0]$_DFF_P_/Q B @u_diff/de_value[0]$_DFF_P_/Q X round_guard} {u_diff/de_value[0]$_DFF_P_ u_diff/code[0]$_SDFF_PP1_ u_diff/code[0]$_SDFF_PP1_}
-gate round_relay_diode diode_2 {DIODE @u_diff/de_value[0]$_DFF_P_/Q} {u_diff/de_value[0]$_DFF_P_ u_diff/code[0]$_SDFF_PP1_ u_diff/code[0]$_SDFF_PP1_}
+# The diode is taken nearest to the relay itself: taken nearest to the relay's own anchor, it was the diode of the
+# next cluster, 103 um from the relay, on the A0 final of a0e869c, and the guard bit broke the met3 side area limit
+# at the relay's input (ratio 428 against 400).
+gate round_relay_diode diode_2 {DIODE @u_diff/de_value[0]$_DFF_P_/Q} round_relay
 gate round_sum0 spare_quantizer_xor2_* {A @u_diff/code[0]$_SDFF_PP1_/D B round_guard X round_sum0}
 gate round_carry1 spare_quantizer_and2_* {A @u_diff/code[0]$_SDFF_PP1_/D B round_guard X round_carry1}
 gate round_sum1 spare_quantizer_xor2_* {A @u_diff/code[1]$_SDFF_PP1_/D B round_carry1 X round_sum1}

@@ -63,4 +63,8 @@ gate sum_irq_or or2_1 {A @u_regs/irq_level$_DFF_PN0_/D B sum_irq X sum_irq_level
 # net takes that diode instead.
 gate sum_flag_irq_diode diode_2 {DIODE sum_saturated} u_regs/irq_level$_DFF_PN0_
 gate sum_irq_diode diode_2 {DIODE sum_irq} u_regs/irq_level$_DFF_PN0_
+# Protect the interrupt OR's input on the A0 interrupt level, with the free diode nearest to the OR
+# On the A0 final of a0e869c that branch, 110 um from its driver, broke the met3 side area limit at the OR's input
+# (ratio 1,279 against 400); the OR's own cluster has no diode left.
+gate sum_level_diode diode_2 {DIODE @u_regs/irq_level$_DFF_PN0_/D} sum_irq_or
 tap u_regs/irq_level$_DFF_PN0_ D sum_irq_level

@@ -331,7 +331,8 @@ global_route -start_incremental
 #   gate NAME TYPE {PIN NET ...} ?NEAR?    a free spare cell of master TYPE, the nearest free spare cell whose name
 #                                          matches the pattern TYPE, or the spare cell named TYPE, taken nearest to
 #                                          the pins of its nets, or to the mean place of the cells listed in NEAR
-#                                          (list a cell more than once to weight it)
+#                                          (list a cell more than once to weight it; the NAME of a gate above
+#                                          stands for the spare cell that it took)
 #   tap INSTANCE PIN NET                   move a pin of an existing cell to NET
 #   cut INSTANCE PIN                       leave an output pin of an existing cell open
 #   clock NAME INSTANCE                    the flip-flop of gate NAME and INSTANCE share an ungated clock
@@ -685,8 +686,13 @@ foreach entry $patch {
                     set x 0.0
                     set y 0.0
                     foreach cell $near {
-                        check_synthesized $line_number $cell
-                        set near_inst [find_instance $cell]
+                        # A gate of the patch named earlier stands for the spare cell that it took
+                        if {[dict exists $gate_cells $cell]} {
+                            set near_inst [dict get $gate_cells $cell]
+                        } else {
+                            check_synthesized $line_number $cell
+                            set near_inst [find_instance $cell]
+                        }
                         if {$near_inst eq "NULL"} {
                             error "patch line $line_number: no cell $cell"
                         }
