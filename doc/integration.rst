@@ -581,8 +581,8 @@ tree, base layers and met5 of A0.
 Open items
 ==========
 
-No layout of the current RTL is signed off (README, Status). Release 1.0 (commit 8f8a625) is the last signed-off
-release, and its RTL has the two faults of design review rows H17 and H18. The items below bear on integration and
+The README's Status says which layouts of the current RTL are signed off. Release 1.0 (commit 8f8a625) is the last
+release that a ``--release`` run judged, and its RTL has the two faults of design review rows H17 and H18. The items below bear on integration and
 stand in the README's list of open items and known weaknesses.
 
 - Core clock insertion and skew at ss are held to 4.0 and 0.6 ns; the README gives the margin of the newest layout.

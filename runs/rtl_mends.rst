@@ -211,3 +211,86 @@ over 0.3 ns, 0 over 0.5 ns, worst 0.468 ns; that is, as on the untrimmed final b
 The change alters ``flow/eco.tcl``, which every repair stage hashes, so the next ``make`` redoes the stages from
 ``5_3_extract``; the rounds before the last step are unchanged in logic. No sign-off run has judged a trimmed
 final, and the A1 ECO on such a final has not run.
+
+A0 final of the trimmed flow and its A1 (a0e869c, c32e972)
+----------------------------------------------------------
+
+One ``make signoff`` call in the working tree, 8 threads, on the build folder of the 04a31d7 flow. The changed
+``flow/eco.tcl`` (skew trim) made ``make`` redo the stages from ``5_3_extract``; the stages before it were kept.
+Stage times: 5_3_extract 99 s, 5_4_eco 3382 s, 5_5_extract 101 s, 5_6_eco about 1590 s, 5_7_extract 87 s,
+5_8_electrical 755 s, 5_9_extract 82 s, 5_10_electrical about 780 s, 6_1_finish about 65 s, 6_2_gds about 20 s
+(1 h 56 min in all).
+
+The flow's own slack: -0.01 and +0.15 ns after the first repair round, +0.25 and +0.15 ns after the second, +0.50
+and +0.15 ns after both electrical steps; 0 router violations after every detailed route. The first electrical
+step trimmed no clock cell; the last put the earliest sink at 3.226 ns (target 3.776 ns) and trimmed 3 delay
+cells, rerouting 87 nets.
+
+``make paths-a0`` and ``make paths-a1`` (own extraction with the sign-off rules; ``paths_a0.rpt``,
+``paths_a1.rpt``): A0 setup +0.499 ns at ss in ``func``, +5.230 ns in ``shift``, +1.585 ns in ``capture``; hold
++0.149 ns at ff in every mode; SRAM inputs 86 over 0.3 ns, 0 over 0.5 ns, worst 0.468 ns (``u_hist_s2_b``
+addr0[4]). A1: +0.498 ns, +1.577 ns (``capture``), +0.149 ns; SRAM inputs as A0's.
+
+Own checks, run by hand on these finals while the sign-off runs started:
+
+- ``clock-check`` of A0 and of A1: insertion 3.776 ns (limit 4.0 ns), skew 0.550 ns (limit 0.6 ns), both pass;
+  earliest sink ``spare_139_flop`` at 3.226 ns, latest ``spare_342_flop`` at 3.776 ns, median 3.516 ns.
+- floorplan: starting utilization 46.28% with macros counted, aspect 1.500, every check passes.
+- spares: 32,639 um2, 4.11% of 794,020 um2 of cells; farthest logic cell 83.2 um from a spare; quantizer group
+  8 XOR2, 8 AND2, 8 OR2 within 50 um.
+- ``reset-x`` passes (RESET XCHECK PASS); ``scan-flush`` passes (8 chains, 11,289 flip-flops, 0 mismatches).
+
+A1 ECO (``make eco-a1`` inside ``make signoff``, 8 threads): attempt 1 stopped after 429 s with DRT-1231 at
+``u_regs/curve_address[7]$_DFF_PN0_/RESET_B`` (``net9852``), as on the final of 04a31d7. The router's worker met
+that pin, which A0 reaches in met1 alone and whose held access class has no point inside the worker's box. Attempt
+2, the stage run again with ``net9852`` unwired as well, routed to 0 violations: 67 nets changed, 5 dropped A0
+vias put back, 2 antenna violations in OpenROAD's own check, 547,305 cells each as in A0 (1,175 s for both
+attempts). Before that, the same stage on a copy of the 04a31d7 final (6 threads) stopped the same way and
+routed clean in attempt 2.
+
+Bench build: Verilator had inlined every test into the main test process, one coroutine of 209,000 lines in a
+14 MB C++ file, whose compile took over an hour under sign-off. c32e972 runs each test in a process of its own.
+Outside sign-off, with sign-off's Verilator command and ``-O1``, the bench then built in 1 min 55 s (8 jobs); the 12
+A0 runs printed line for line what they had printed under sign-off before the change, and the 12 A1 runs pass.
+
+Sign-off of the A0 final (c32e972)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` at c32e972 on the final above (the build folder's stages all current). The A0 lane:
+``signoff run signoff/pde.toml --record`` gave SIGNOFF PASS in 4,320 s (29 checks passed; frozen, rebuilt, levels,
+faults and record not applicable), and its own checks passed: clock-check (3.776 ns, 0.550 ns), scan-flush (8
+chains, 11,289 flip-flops), reset-x, floorplan (46.28%, 1.500) and spares (4.11%, 83.2 um). Sign-off's figures:
+setup +0.499 ns (``func``, ss), +1.585 ns (``capture``), +5.230 ns (``shift``); hold +0.149 ns (ff); 0 DRC
+markers; LVS 11 of 11; 0 router violations; IR drop 0.52% (8.3 mV); 138.7 mW in the workload (87.7 mW of it in
+the SRAMs); bench 16 of 16 (1,000 pairs per 1,000 cycles, 19 cycles of overlay latency); lines 100%, branches
+98.9%; mutants 29 of 30, control 20 of 20; gatesim 24 of 24; ``clock_skew_ns`` 0.692 ns (``clocks`` 24 of 24).
+The bench build and its 12 runs took 1,081 s under sign-off, with the A1 run beside it.
+
+The A1 lane of that call ran ``make eco-a1`` (two attempts, as above) and ``signoff run signoff/pde_a1.toml``,
+whose ``antenna`` check failed: ``de_value[0]`` on met3 at ``spare_323_and2/A`` (the guard bit's relay, ratio 428
+against 400) and ``u_regs/_0038_`` on met3 at ``spare_181_or2/A`` (the interrupt OR's A0 input, ratio 1,279). The
+relay's diode had been taken nearest to the relay's own anchor, which gave the diode of the next cluster
+(``spare_329_diode``, 103 um from the relay), and the OR's input had no diode. That A1 sign-off run was stopped, with
+the lane, once the failure stood; lock, design, size, structure, equiv (6 of 6), bench (16 of 16), grid,
+coverage and frozen (9 of 9) had passed. 5bd9dbc takes the relay's diode nearest to the relay (``spare_323_diode``,
+7 um) and adds a diode on the A0 interrupt level at the OR (``spare_273_diode``, the nearest free one, 87 um away);
+the ECO's own antenna check then reported only ``net9169`` at ``place9168/A``, an A0 net that the ECO leaves alone,
+and which sign-off's antenna check did not name on the earlier A1 of this final.
+
+A1 of 5bd9dbc (``build/pde_a1r``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make eco-a1 RESULTS_A1=build/pde_a1r`` on the signed-off A0 final (8 threads): attempt 1 stopped with DRT-1231
+at ``net9852`` as before, attempt 2 routed to 0 violations (1,146 s for both); change 1 uses 26 spare cells and
+change 2 uses 24; 6 dropped A0 vias put back; OpenROAD's antenna check named ``net9169`` at ``place9168/A``.
+``make signoff-a1 RESULTS_A1=build/pde_a1r SIGNOFF_JOBS=8``: ``antenna`` FAIL, ``net9169`` on met3 at
+``place9168/A``, ratio 1,293.67 against 400. That net is A0's, unchanged by the patch, and passes in A0; the
+router had rerouted it around the changed nets. The XOR below mcon (``make a1-xor``, 422 s) passed, every layer
+below mcon matching. Own checks on that A1 final: clock-check 3.776 ns and 0.550 ns; scan-flush 8 chains, 11,289
+flip-flops, no mismatch; reset-x passes; ``make paths-a1`` setup +0.499 ns (``func``), +1.581 ns (``capture``),
++5.230 ns (``shift``), hold +0.149 ns, SRAM inputs 86 over 0.3 ns, 0 over 0.5 ns, worst 0.468 ns.
+
+Trial: the ECO stage again with ``net9169`` held as A0 routed it (a change of ``flow/eco_a1.tcl`` that was not
+kept): attempt 3, with ``net9852`` unwired and ``net9169`` held by ``flow/held_nets.tcl``, ended detailed routing
+with 4 violations left (5 unchanged nets rerouted), and the trial was stopped there. The A1 sign-off run of
+``build/pde_a1r`` was still in ``drc`` when the session ended; every other check but ``antenna`` had passed.

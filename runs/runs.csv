@@ -105,3 +105,10 @@ rtl mends a0 paths and own checks,04a31d7,"make paths-a0, clock-check, floorplan
 rtl mends a1 eco (stopped),04a31d7,make eco-a1 in make signoff on the A0 final of 04a31d7,,,,,,,"stopped: DRT-1231 at u_regs/curve_address[7]$_DFF_PN0_/RESET_B (net9852, which the ECO does not change); 67 nets changed before the route"
 rtl mends sources a0,04a31d7,"signoff run signoff/pde.toml --only lock,design,bench,coverage,mutants",,,,,,,"lock, design, bench 16/16, coverage 3/3 (lines 100%, branches 98.9%), mutants 2/2 (29 of 30, control 20 of 20) PASS; verdict PARTIAL by the option"
 rtl mends clock skew trim (trial),04a31d7,"last electrical step of the changed flow/eco.tcl by hand on the 5_eco_3 of 04a31d7, then finish, clock check and make paths' script",0.499,,0.149,,0,,"3 delay cells one step faster, 87 nets rerouted, 0 router violations, 0 antenna; clock 3.776 ns, skew 0.550 ns PASS; capture +1.585; SRAM 86 over 0.3 ns, 0 over 0.5 ns"
+rtl mends a1 eco retry,a0e869c,"make eco-a1 stage by hand on a copy of the A0 final of 04a31d7, 6 threads",,,,,0,,"attempt 1 stopped with DRT-1231 at u_regs/curve_address[7]$_DFF_PN0_/RESET_B (net9852); attempt 2 with net9852 unwired routed to 0 violations"
+rtl mends a0 flow with skew trim,c32e972,"make signoff: A0 stages from 5_3_extract on (flow of ba4d8e6), 8 threads",0.50,,0.15,0,0,794020,"flow's own slack after both electrical steps; last step trimmed 3 delay cells (earliest sink 3.226 ns); stages 1 h 56 min"
+rtl mends a0 sign-off,c32e972,"make signoff, A0 lane: signoff run signoff/pde.toml --record and the own checks",0.499,,0.149,,0,794020,"SIGNOFF PASS (29 passed, 5 not applicable) in 4,320 s; capture +1.585, shift +5.230; IR drop 0.52%; 138.7 mW; clock 3.776/0.550 ns; scan-flush 11,289 flip-flops; reset-x, floorplan 46.28%, spares 4.11% pass"
+rtl mends a0 paths,c32e972,make paths-a0 on the A0 final,0.499,,0.149,,,794020,"SRAM inputs 86 over 0.3 ns, 0 over 0.5 ns (worst 0.468)"
+rtl mends a1 first patch,c32e972,"make signoff, A1 lane: make eco-a1 and signoff run signoff/pde_a1.toml (stopped after the antenna failure)",,,,,,,"ECO: attempt 2 routed clean (net9852 unwired); antenna FAIL: de_value[0] met3 ratio 428 at spare_323_and2/A, u_regs/_0038_ met3 ratio 1279 at spare_181_or2/A; lock, design, size, structure, equiv, bench, grid, coverage, frozen passed"
+rtl mends a1 second patch,5bd9dbc,"make eco-a1 and make signoff-a1 in build/pde_a1r, make a1-xor, own A1 checks",0.499,,0.149,,,,"antenna FAIL: net9169 met3 ratio 1294 at place9168/A (unchanged A0 net rerouted); XOR below mcon PASS; clock 3.776/0.550; scan-flush 11,289; reset-x PASS; capture +1.581; drc not finished; every other check passed"
+rtl mends a1 hold trial,5bd9dbc,"eco_a1.tcl changed by hand to hold net9169 as routed (not kept), make eco-a1 in build/pde_a1s",,,,,4,,attempt 3 left 4 router violations; stopped

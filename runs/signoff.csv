@@ -4,19 +4,19 @@ pde,bench_overlay_latency_cycles,19
 pde,bench_pairs_per_kcycle,1000
 pde,bench_stream_end_ns,627147
 pde,bench_stream_start_ns,259370
-pde,cell_area_um2,793925
-pde,core_area_um2,6.90939e+06
-pde,die_area_um2,7.08664e+06
-pde,excepted_endpoints,28554
+pde,cell_area_um2,794020
+pde,core_area_um2,6.90742e+06
+pde,die_area_um2,7.08463e+06
+pde,excepted_endpoints,28812
 pde,exceptions,23
-pde,hold_slack_ns,0.121564
+pde,hold_slack_ns,0.148599
 pde,max_delays_ns,11.2
 pde,period_ns,11.223
-pde,power_mw,138.184
-pde,setup_slack_ns,0.267015
-pde,synth_cells,74881
-pde,timed_endpoints,85330
-pde,wire_length_um,3.51662e+06
+pde,power_mw,138.696
+pde,setup_slack_ns,0.498859
+pde,synth_cells,74806
+pde,timed_endpoints,85492
+pde,wire_length_um,3.53513e+06
 pde_a1,bench_cycles,32768
 pde_a1,bench_overlay_latency_cycles,19
 pde_a1,bench_pairs_per_kcycle,1000
