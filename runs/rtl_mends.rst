@@ -249,7 +249,8 @@ attempts). Before that, the same stage on a copy of the 04a31d7 final (6 threads
 routed clean in attempt 2.
 
 Bench build: Verilator had inlined every test into the main test process, one coroutine of 209,000 lines in a
-14 MB C++ file, whose compile took over an hour under sign-off. c32e972 runs each test in a process of its own.
+14 MB C++ file, whose compile took over an hour under sign-off. Marking every task ``no_inline_task`` was tried first and failed to build: Verilator does not take a non-inlined
+task that reaches module variables (IMPURE). c32e972 runs each test in a process of its own.
 Outside sign-off, with sign-off's Verilator command and ``-O1``, the bench then built in 1 min 55 s (8 jobs); the 12
 A0 runs printed line for line what they had printed under sign-off before the change, and the 12 A1 runs pass.
 

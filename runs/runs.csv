@@ -112,3 +112,5 @@ rtl mends a0 paths,c32e972,make paths-a0 on the A0 final,0.499,,0.149,,,794020,"
 rtl mends a1 first patch,c32e972,"make signoff, A1 lane: make eco-a1 and signoff run signoff/pde_a1.toml (stopped after the antenna failure)",,,,,,,"ECO: attempt 2 routed clean (net9852 unwired); antenna FAIL: de_value[0] met3 ratio 428 at spare_323_and2/A, u_regs/_0038_ met3 ratio 1279 at spare_181_or2/A; lock, design, size, structure, equiv, bench, grid, coverage, frozen passed"
 rtl mends a1 second patch,5bd9dbc,"make eco-a1 and make signoff-a1 in build/pde_a1r, make a1-xor, own A1 checks",0.499,,0.149,,,,"antenna FAIL: net9169 met3 ratio 1294 at place9168/A (unchanged A0 net rerouted); XOR below mcon PASS; clock 3.776/0.550; scan-flush 11,289; reset-x PASS; capture +1.581; drc not finished; every other check passed"
 rtl mends a1 hold trial,5bd9dbc,"eco_a1.tcl changed by hand to hold net9169 as routed (not kept), make eco-a1 in build/pde_a1s",,,,,4,,attempt 3 left 4 router violations; stopped
+bench build trial (inline),a0e869c,"Verilator build of the bench with /* verilator no_inline_task */ on every task, outside sign-off",,,,,,,failed: Verilator refuses non-inlined tasks that reach module variables (IMPURE); not kept
+bench build trial (processes),c32e972,"sign-off's Verilator command and -O1 on the bench with one process per test, outside sign-off, A0 and A1 lists",,,,,,,built in 1 min 55 s (8 jobs); 12 A0 runs print line for line as under sign-off before; 12 A1 runs BENCH PASS
