@@ -66,7 +66,7 @@ a1-c2-xor:
 $(RESULTS_A1)/eco.hash: FORCE $(ECO_START)
 	@test -n "$(strip $(A1_CHANGES))" || { echo "[a1] A1_CHANGES is empty"; exit 1; }
 	@test $(words $(A1_GATE_PATCHES)) -eq $(words $(A1_CHANGES)) || { echo "[a1] no gate patch for some of: $(A1_CHANGES)"; exit 1; }
-	$(call input_hash,flow/eco_a1.tcl flow/held_nets.tcl $(COMMON) $(FILL_RULES) $(A1_GATE_PATCHES) $(ECO_START),$(KIT_VARS) $(A1_CHANGES) $(ROUTE_END_ITERATION) $(THREADS))
+	$(call input_hash,flow/eco_a1.tcl flow/eco_a1_attempts.sh flow/held_nets.tcl $(COMMON) $(FILL_RULES) $(A1_GATE_PATCHES) $(ECO_START),$(KIT_VARS) $(A1_CHANGES) $(ROUTE_END_ITERATION) $(THREADS))
 
 $(RESULTS_A1)/a1.eco: $(RESULTS_A1)/eco.hash
 	cat $(A1_GATE_PATCHES) > $@
@@ -75,7 +75,7 @@ $(RESULTS_A1)/a1.eco: $(RESULTS_A1)/eco.hash
 # LOGS is private here, so that a rebuild of the A0 database as a prerequisite keeps its logs in the A0 folder.
 $(RESULTS_A1)/6_final.odb $(RESULTS_A1)/6_final.def $(RESULTS_A1)/6_final.v: private LOGS = $(abspath $(RESULTS_A1))/logs
 $(RESULTS_A1)/6_final.odb $(RESULTS_A1)/6_final.def $(RESULTS_A1)/6_final.v &: $(ECO_START) $(RESULTS_A1)/a1.eco
-	$(call run_stage,8_1_eco_a1,RESULTS=$(RESULTS_A1) ECO_START=$(ECO_START) ECO_PATCH=$(RESULTS_A1)/a1.eco $(OPENROAD) flow/eco_a1.tcl)
+	$(call run_stage,8_1_eco_a1,RESULTS=$(RESULTS_A1) ECO_START=$(ECO_START) ECO_PATCH=$(RESULTS_A1)/a1.eco sh flow/eco_a1_attempts.sh $(OPENROAD) flow/eco_a1.tcl)
 
 # Stream the A1 GDS as A0's is streamed
 $(RESULTS_A1)/6_final.gds: private LOGS = $(abspath $(RESULTS_A1))/logs

@@ -7,21 +7,32 @@ proc progress {message} {
     puts [format "ECO A1 %5d s: %s" [expr {[clock seconds] - $::start_time}] $message]
 }
 
-# Nets that an earlier attempt of this stage unwires before routing (see the detailed route below)
-# The first attempt starts with none; each later one is this script run again in a new session, with the list
-# that the earlier attempts wrote, so that a stage of the same inputs makes the same attempts.
+# Nets that an earlier attempt of this stage unwires before routing, and gate pins that it protects with a spare
+# diode (see the detailed route and the antenna check below)
+# The first attempt starts with neither. An attempt that notes one ends with status 3, and flow/eco_a1_attempts.sh
+# then runs this script again in a new session, since the detailed router keeps its own copy of the design between
+# calls; each attempt reads the lists that the earlier ones wrote, so that a stage of the same inputs makes the
+# same attempts. ECO_A1_ATTEMPTS (6 unless set) bounds the attempts.
 set attempt [expr {[info exists ::env(ECO_A1_ATTEMPT)] ? $::env(ECO_A1_ATTEMPT) : 1}]
+set attempt_limit [expr {[info exists ::env(ECO_A1_ATTEMPTS)] ? $::env(ECO_A1_ATTEMPTS) : 6}]
 set cleared_file $results/eco_a1_cleared.txt
+set diodes_file $results/eco_a1_diodes.txt
 if {$attempt == 1} {
-    file delete $cleared_file
+    file delete $cleared_file $diodes_file
 }
-set cleared {}
-if {[file exists $cleared_file]} {
-    set channel [open $cleared_file]
-    set cleared [split [string trim [read $channel]] "\n"]
+proc read_list {file} {
+    if {![file exists $file]} {
+        return {}
+    }
+    set channel [open $file]
+    set lines [split [string trim [read $channel]] "\n"]
     close $channel
+    return $lines
 }
-progress "attempt $attempt, [llength $cleared] unchanged nets to unwire: $cleared"
+set cleared [read_list $cleared_file]
+set diode_pins [read_list $diodes_file]
+progress "attempt $attempt, [llength $cleared] unchanged nets to unwire: $cleared;\
+    [llength $diode_pins] pins to protect with a spare diode: $diode_pins"
 
 # Hold every pin that A0 reaches to the via that A0 put there
 # The router may reach a pin through any of its access points, and a via at another point moves its li1 pad, which
@@ -792,6 +803,35 @@ foreach entry $patch {
     }
 }
 
+# Protect each gate pin that an earlier attempt found over an antenna limit with the free spare diode nearest to
+# its cell
+# The router of this stage rips up and reroutes nets beside the new wires, unchanged nets among them, so an attempt
+# can leave a net over a limit that neither A0 nor the patch gave it. A spare diode on its net is a metal-only mend,
+# and the net, which then gains a pin, is routed anew. These diodes belong to no change.
+set diode_master [$db findMaster sky130_fd_sc_hd__diode_2]
+set antenna_diodes {}
+foreach entry $diode_pins {
+    lassign $entry inst_name pin
+    set inst [find_instance $inst_name]
+    if {$inst eq "NULL" || [set iterm [$inst findITerm $pin]] eq "NULL" || [$iterm getNet] eq "NULL"} {
+        error "antenna diode: no pin $inst_name/$pin on a net"
+    }
+    set box [$inst getBBox]
+    set diode [nearest_spare $diode_master [list [expr {([$box xMin] + [$box xMax]) / 2.0}] \
+        [expr {([$box yMin] + [$box yMax]) / 2.0}]]]
+    if {$diode eq "NULL"} {
+        error "antenna diode: no free spare diode is left for $inst_name/$pin"
+    }
+    move_pin [$diode findITerm DIODE] [[$iterm getNet] getName]
+    $diode setDoNotTouch 1
+    dict set used [$diode getName] antenna
+    lappend antenna_diodes [list [$diode getName] $inst_name/$pin [[$iterm getNet] getName]]
+    set diode_box [$diode getBBox]
+    progress [format "antenna diode %s at (%.1f, %.1f) on %s for %s/%s" [$diode getName] \
+        [expr {double([$diode_box xMin]) / $dbu}] [expr {double([$diode_box yMin]) / $dbu}] \
+        [[$iterm getNet] getName] $inst_name $pin]
+}
+
 # Report the spare cells of each change and hold each to 30
 set report [open $results/reports/eco_a1_spares.rpt w]
 set over {}
@@ -805,6 +845,10 @@ dict for {change gates} $changes {
     if {$count > 30} {
         lappend over "$change ($count)"
     }
+}
+puts $report "antenna diodes of the route: [llength $antenna_diodes] spare cells"
+foreach entry $antenna_diodes {
+    puts $report "  [lindex $entry 0] on [lindex $entry 2] at [lindex $entry 1]"
 }
 close $report
 if {[llength $over]} {
@@ -1058,9 +1102,7 @@ progress "$fills fill shapes removed"
 # box while every access point of that pin lies outside it, since the held access classes above give a pin only the
 # points that A0 used. On the A0 final of 04a31d7 it stopped so in its second optimization iteration on
 # u_regs/curve_address[7]$_DFF_PN0_/RESET_B, which A0 reaches in met1 alone. A net routed anew ends at access
-# points and is not cut so. Such a stop therefore notes the pin's net, and the stage runs again in a new session,
-# since the router keeps its own copy of the design between calls, with that net unwired as well; at most
-# ECO_A1_ATTEMPTS attempts in all.
+# points and is not cut so. Such a stop therefore notes the pin's net, and the next attempt unwires that net as well.
 set held [hold_nets [rule_nets $rerouted]]
 utl::teeStringBegin
 set failed [catch {
@@ -1080,18 +1122,14 @@ if {$failed} {
     if {$name in $cleared || [dict exists $dirty $name]} {
         error "detailed route stopped on $inst_name/$term_name of net $name, which this attempt routed anew"
     }
-    set limit [expr {[info exists ::env(ECO_A1_ATTEMPTS)] ? $::env(ECO_A1_ATTEMPTS) : 6}]
-    if {$attempt >= $limit} {
+    if {$attempt >= $attempt_limit} {
         error "detailed route stopped on $inst_name/$term_name of net $name after $attempt attempts"
     }
     set channel [open $cleared_file a]
     puts $channel $name
     close $channel
     progress "detailed route stopped on $inst_name/$term_name: attempt [expr {$attempt + 1}] unwires net $name too"
-    set ::env(ECO_A1_ATTEMPT) [expr {$attempt + 1}]
-    set status [catch {exec openroad -no_init -no_splash -exit -threads [ord::thread_count] [info script] \
-        >@ stdout 2>@ stderr} message]
-    exit [expr {$status ? 1 : 0}]
+    exit 3
 }
 release_nets $held
 set channel [open $results/reports/eco_a1_drc.rpt]
@@ -1325,9 +1363,52 @@ foreach entry $removed {
 progress "$restored dropped vias put back"
 
 # Check antennas
-# A repair would add diodes, so a violation is reported here and mended by a spare diode in the patch.
+# A repair would add diodes, so a violation is mended by a spare diode: each gate pin over a limit is noted, and the
+# next attempt connects the free spare diode nearest to it (above), unless an earlier attempt gave it one already.
+# On the last attempt, or where only such pins are left, the violations stay for sign-off to report.
 set antennas [check_antennas -report_file $results/reports/eco_a1_antennas.rpt]
 progress "$antennas antenna violations"
+if {$antennas > 0} {
+    set channel [open $results/reports/eco_a1_antennas.rpt]
+    set net_name ""
+    set pin_name ""
+    set over {}
+    while {[gets $channel line] >= 0} {
+        if {[regexp {^\s*Net:\s+(\S+)} $line -> net_name]} {
+            set pin_name ""
+        } elseif {[regexp {^\s*Pin:\s+(\S+)} $line -> pin_name]} {
+        } elseif {[string match *VIOLATED* $line]} {
+            if {$pin_name eq ""} {
+                error "antenna report: a violation with no pin above it: $line"
+            }
+            set slash [string last / $pin_name]
+            set entry [list [string range $pin_name 0 [expr {$slash - 1}]] [string range $pin_name [expr {$slash + 1}] end]]
+            if {$entry ni $over} {
+                lappend over $entry
+            }
+        }
+    }
+    close $channel
+    if {[llength $over] == 0} {
+        error "antenna check counted $antennas violations, and its report names no violated pin"
+    }
+    set fresh {}
+    foreach entry $over {
+        if {$entry ni $diode_pins} {
+            lappend fresh $entry
+        }
+    }
+    progress "pins over an antenna limit: $over; without a diode of an earlier attempt: $fresh"
+    if {[llength $fresh] && $attempt < $attempt_limit} {
+        set channel [open $diodes_file a]
+        foreach entry $fresh {
+            puts $channel $entry
+        }
+        close $channel
+        progress "attempt [expr {$attempt + 1}] protects [llength $fresh] pins with spare diodes"
+        exit 3
+    }
+}
 
 # Add metal fill again by the kit's rules
 density_fill -rules $::env(FILL_RULES)
