@@ -114,3 +114,7 @@ rtl mends a1 second patch,5bd9dbc,"make eco-a1 and make signoff-a1 in build/pde_
 rtl mends a1 hold trial,5bd9dbc,"eco_a1.tcl changed by hand to hold net9169 as routed (not kept), make eco-a1 in build/pde_a1s",,,,,4,,attempt 3 left 4 router violations; stopped
 bench build trial (inline),a0e869c,"Verilator build of the bench with /* verilator no_inline_task */ on every task, outside sign-off",,,,,,,failed: Verilator refuses non-inlined tasks that reach module variables (IMPURE); not kept
 bench build trial (processes),c32e972,"sign-off's Verilator command and -O1 on the bench with one process per test, outside sign-off, A0 and A1 lists",,,,,,,built in 1 min 55 s (8 jobs); 12 A0 runs print line for line as under sign-off before; 12 A1 runs BENCH PASS
+rtl mends a1 antenna diodes eco,a6ebb33,make eco-a1 on the signed-off A0 final (8 threads),,,,,0,,"3 attempts, 1,606 s: 1 DRT-1231 at net9852; 2 routed clean, check_antennas net9169 at place9168/A; 3 spare_198_diode on net9169, 0 router violations, 0 antenna violations; change 1 26 spares, change 2 24, 1 antenna diode; 6 dropped vias put back (one as li1 alone)"
+rtl mends a0 release trial,a6ebb33,"signoff run signoff/pde.toml --release on the signed-off A0 final, own output folder, outside make signoff",0.499,,0.149,,0,794020,"SIGNOFF PASS, 30 passed (record 20 of 20), 3,662 s"
+rtl mends a1 own checks,a6ebb33,"own A1 checks on the A1 of a6ebb33: check_clock.tcl, make scan-flush, make reset-x, make paths-a1",0.499,,0.149,,,,"clock 3.776/0.550 pass; scan-flush 8 chains 11,289 flip-flops PASS; reset-x PASS; capture +1.582, shift +5.230; SRAM inputs 86 over 0.3 ns, 0 over 0.5 ns (worst 0.468)"
+rtl mends a1 record,a6ebb33,"make signoff-a1 (signoff run signoff/pde_a1.toml --record, 5 jobs) on the A1 of a6ebb33",0.499,,0.149,,0,794020,"SIGNOFF PASS, 30 passed (rebuilt, levels, faults, record N/A), 4,634 s; antenna 1 of 1, drc 3 of 3, lvs 11 of 11, frozen 9 of 9, equiv 6 of 6, bench 16 of 16, mutants 2 of 2"

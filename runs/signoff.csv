@@ -22,16 +22,16 @@ pde_a1,bench_overlay_latency_cycles,19
 pde_a1,bench_pairs_per_kcycle,1000
 pde_a1,bench_stream_end_ns,627147
 pde_a1,bench_stream_start_ns,259370
-pde_a1,cell_area_um2,790574
-pde_a1,core_area_um2,6.90939e+06
-pde_a1,die_area_um2,7.08664e+06
-pde_a1,excepted_endpoints,2150
-pde_a1,exceptions,14
-pde_a1,hold_slack_ns,0.105163
+pde_a1,cell_area_um2,794020
+pde_a1,core_area_um2,6.90742e+06
+pde_a1,die_area_um2,7.08463e+06
+pde_a1,excepted_endpoints,28822
+pde_a1,exceptions,23
+pde_a1,hold_slack_ns,0.1486
 pde_a1,max_delays_ns,11.2
 pde_a1,period_ns,11.223
-pde_a1,power_mw,138.195
-pde_a1,setup_slack_ns,0.224571
-pde_a1,synth_cells,74895
-pde_a1,timed_endpoints,48643
-pde_a1,wire_length_um,3.48004e+06
+pde_a1,power_mw,138.707
+pde_a1,setup_slack_ns,0.499309
+pde_a1,synth_cells,74833
+pde_a1,timed_endpoints,85495
+pde_a1,wire_length_um,3.53853e+06
