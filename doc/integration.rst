@@ -556,8 +556,8 @@ The Liberty models are written without the input driving cell, so their input ar
 ``buf_4`` of the constraints, and your own driver comes on top. The SRAMs have a typical-corner timing model only,
 which the constraints derate by 10%, so every arc through a macro is an estimate. The mode files are written from the project's constraints after the
 extracted parasitics are read, so their budgets follow the routed tree's mean clock arrival and read in any timer.
-``make views`` and ``make views-a1`` build the views of A0 and A1 from their final databases. No views have been
-built yet from a layout of the current RTL (README, Status).
+``make views`` and ``make views-a1`` build the views of A0 and A1 from their final databases, each corner's Liberty
+in a session of its own; the repository holds no built views.
 
 Revision A1
 ===========
@@ -582,8 +582,8 @@ tree, base layers and met5 of A0.
 Open items
 ==========
 
-The README's Status says which layouts of the current RTL are signed off. Release 1.0 (commit 8f8a625) is the last
-release that a ``--release`` run judged, and its RTL has the two faults of design review rows H17 and H18. The items below bear on integration and
+The README's Status says which layouts of the current RTL are signed off. Release 1.0 (commit 8f8a625)
+has the two faults of design review rows H17 and H18 in its RTL. The items below bear on integration and
 stand in the README's list of open items and known weaknesses.
 
 - Core clock insertion and skew at ss are held to 4.0 and 0.6 ns; the README gives the margin of the newest layout.

@@ -295,3 +295,50 @@ Trial: the ECO stage again with ``net9169`` held as A0 routed it (a change of ``
 kept): attempt 3, with ``net9852`` unwired and ``net9169`` held by ``flow/held_nets.tcl``, ended detailed routing
 with 4 violations left (5 unchanged nets rerouted), and the trial was stopped there. The A1 sign-off run of
 ``build/pde_a1r`` was still in ``drc`` when the session ended; every other check but ``antenna`` had passed.
+
+A1 of a6ebb33 (``build/pde_a1``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A patch line that gives ``place9168/A`` a diode was tried first and refused by the ECO stage itself: the patch may
+not name a cell of the flow's repair or clock tree, whose names differ between layouts. a6ebb33 puts the mend into
+the stage instead. An attempt whose antenna check (OpenROAD's ``check_antennas``, the tool of sign-off's
+``antenna`` check) names a gate pin ends with status 3 after noting the pin, and the next attempt connects the free
+spare diode nearest to the pin's cell to its net, which is then routed anew. Attempts now run one after another
+from ``flow/eco_a1_attempts.sh``, each in a session of its own, where the earlier form started each retry from
+inside the last and kept that session's memory.
+
+``make eco-a1`` on the signed-off A0 final (8 threads), 1,606 s for three attempts:
+
+- attempt 1 stopped with DRT-1231 at ``net9852``, as before;
+- attempt 2, with ``net9852`` unwired, routed to 0 violations; ``check_antennas`` named ``place9168/A`` on
+  ``net9169``;
+- attempt 3 took ``spare_198_diode`` (30 um from ``place9168``) for ``net9169`` and routed to 0 violations, with 0
+  antenna violations; 2 unchanged nets were rerouted (``net1``, ``u_regs/_1170_``), 6 dropped A0 vias put back, one
+  of them as its li1 enclosure alone (``spare_323_low``, met1 of ``de_value[0]`` within spacing of every pad),
+  and 547,305 cells each as in A0. Change 1 uses 26 spare cells, change 2 uses 24, and the route's antenna mend 1.
+
+``make signoff-a1`` (``--record``, 5 jobs, beside an A0 run): SIGNOFF PASS, 30 passed (rebuilt, levels, faults and
+record not applicable), 4,634 s; ``antenna`` 1 of 1, ``drc`` 3 of 3, ``lvs`` 11 of 11, ``routing`` 6 of 6,
+``frozen`` 9 of 9, ``equiv`` 6 of 6, ``bench`` 16 of 16, ``mutants`` 2 of 2, ``slack`` 66 of 66 (setup +0.499 ns,
+hold +0.149 ns), 138.7 mW. The XOR below mcon passed (326 s), so the li1 put-back changes nothing below mcon.
+Own checks on this A1: clock-check 3.776 ns and 0.550 ns; scan-flush 8 chains, 11,289 flip-flops, no mismatch;
+reset-x passes; ``make paths-a1`` setup +0.499 ns (``func``), +1.582 ns (``capture``), +5.230 ns (``shift``), hold
++0.149 ns, SRAM inputs 86 over 0.3 ns, 0 over 0.5 ns, worst 0.468 ns.
+
+Beside it, ``signoff run signoff/pde.toml --release`` on the A0 final (own output folder, 5 jobs): SIGNOFF PASS,
+30 passed (``record`` 20 of 20 against the figures of c32e972), 3,662 s.
+
+Release run (d25cb6a)
+~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff SIGNOFF_MODE=--release`` at d25cb6a, on the A0 final of c32e972 and the A1 of a6ebb33 (every stage
+current, ``a1-eco`` up to date), two lanes of 5 jobs, 5,938 s in all:
+
+- A0: SIGNOFF PASS, 30 passed (frozen, rebuilt, levels and faults not applicable), ``record`` 20 of 20, 4,300 s;
+  clock-check, scan-flush, reset-x, floorplan and spares pass.
+- A1: SIGNOFF PASS, 31 passed (rebuilt, levels and faults not applicable), ``record`` 20 of 20, 5,165 s; the XOR
+  below mcon (279 s), clock-check, scan-flush and reset-x pass.
+
+``signoff/pending`` was empty. Beside that run, ``make views`` and ``make views-a1`` built the hand-off views of
+both finals (LEF; Liberty, SPEF at ss, tt and ff, each Liberty corner in a session of its own; SDC of the three
+modes; GDS; netlist), which the repository does not hold.
