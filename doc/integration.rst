@@ -569,10 +569,10 @@ metal-only change, so every layer below mcon matches A0, and no cell is added or
 
 A1 is taken from the final A0 database (``build/pde/6_final.odb``) by ``make eco-a1``, which connects spare
 cells by the gate patches of the chosen changes in ``eco/`` (``flow/eco_a1.tcl``), checks that every instance keeps
-its master and place, reroutes the changed nets on met1 to met4 with the pin access of A0, gives each gate pin that
-the reroute leaves over an antenna limit the nearest free spare diode, and fills metal again. The router may
-reroute unchanged nets beside the changed ones, and every layer below mcon still matches A0. ``A1_CHANGES=2`` leaves change 1 out, because the rounding waits for the customer's correlation against its
-reference software, and ``make eco-a1-c2`` builds that variant beside the full A1. ``make a1-xor`` compares the GDS
+its master and place, reroutes the changed nets on met1 to met4 with the pin access of A0 (the router may reroute
+unchanged nets beside them), gives each gate pin that the reroute leaves over an antenna limit the nearest free
+spare diode, and fills metal again. ``A1_CHANGES=2`` leaves change 1 out, because the rounding waits for the
+customer's correlation against its reference software, and ``make eco-a1-c2`` builds that variant beside the full A1. ``make a1-xor`` compares the GDS
 of A1 with that of A0 on every layer below mcon (``scripts/gds_xor.py``) and passes only when the XOR is empty.
 ``make a1-synth`` builds the A1 netlist from the RTL and the RTL patches in ``eco/`` with the same
 ``A1_CHANGES``, and the ECO result must be proved equivalent to it. A1 is signed off with its own configuration,

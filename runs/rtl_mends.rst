@@ -328,6 +328,9 @@ reset-x passes; ``make paths-a1`` setup +0.499 ns (``func``), +1.582 ns (``captu
 Beside it, ``signoff run signoff/pde.toml --release`` on the A0 final (own output folder, 5 jobs): SIGNOFF PASS,
 30 passed (``record`` 20 of 20 against the figures of c32e972), 3,662 s.
 
+The picture of this A1 (``flow/image.py`` on its DEF, cells and macros) is byte for byte the A0 picture
+``runs/final_rtl_mends.png``, as a metal-only change leaves every cell in place, so it is not committed again.
+
 Release run (d25cb6a)
 ~~~~~~~~~~~~~~~~~~~~~
 

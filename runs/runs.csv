@@ -121,3 +121,5 @@ rtl mends a1 record,a6ebb33,"make signoff-a1 (signoff run signoff/pde_a1.toml --
 rtl mends views,d25cb6a,"make views and make views-a1 on the signed-off finals, beside the release run",,,,,,,"LEF, Liberty ss/tt/ff (one session each), SPEF ss/tt/ff, SDC func/shift/capture, GDS, netlist: A0 694 s, A1 763 s of stages; m_ovl_tlast clock-to-output 5.78 ns at ss, 2.09 ns at ff (first table point)"
 rtl mends release,d25cb6a,"make signoff SIGNOFF_MODE=--release (5 jobs each lane), A0 final of c32e972 and A1 of a6ebb33",0.499,,0.149,,0,794020,"A0 SIGNOFF PASS, 30 passed (4,300 s); A1 SIGNOFF PASS, 31 passed (5,165 s); signoff/pending empty; own checks, XOR below mcon and a1-eco (up to date) pass; 5,938 s in all"
 rtl mends ci clean clone,0103234,".ci/run on a clean clone with an empty HOME (make -j 2 ci)",,,,,,,"exit 0: sources run PARTIAL with design, bench, coverage, mutants passing; flow through scan stitching; early run PARTIAL, 4 passed; about 50 min"
+rtl mends a1 diode patch line,f5c89cc,"make eco-a1 with a patch line giving place9168/A a spare diode (not kept)",,,,,,,"refused by the ECO stage at patch line 130: place9168 is a cell of the flow's repair, which a patch must not name; the mend went into the stage (a6ebb33)"
+rtl mends a1 picture,eaca5ff,"make build/pde_a1/final.png (flow/image.py on the A1 DEF of a6ebb33)",,,,,,,"byte for byte the A0 picture runs/final_rtl_mends.png (metal-only change); not committed again"
